@@ -1,0 +1,204 @@
+Design review
+=============
+
+The requirements and the plan were reviewed in independent readings that
+worked concrete cases through the plan step by step and recomputed its
+budgets, running no flow, and each finding was shown by a failing case.
+DR-1 to DR-16 come from the review of the plan, and DR-17 to DR-19 from a
+second review of the same kind that also had the *Interface
+specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Advancing the pattern by ``x^96`` modulo the polynomial in its usual
+       notation steps the time-reversed sequence. A hypothesis seeded with 31
+       correct bits mispredicts 32 to 54 of the next 96, and nothing locks.
+       PRBS13 fails alike.
+     - serious
+     - Advance modulo the reciprocal polynomials, ``x^31 + x^3 + 1`` and
+       ``x^13 + x^12 + x^11 + x + 1``.
+     - ``+test=choices``, with the advance checked against a bit-serial
+       generator for both patterns and every choice locking on a clean
+       stream.
+   * - DR-2
+     - A plain prefix sum in the tracker's precoder adds the previous level
+       where it must subtract it. For ``G`` = 1, 0, 0, 2 from carry 0 the line
+       carries 1, 3, 1, 1 and the tracker expects 1, 1, 1, 3, so about half of
+       all symbols count as errors. A start carry of 0 against a true level of
+       1, 2 or 3 fails three locks in four.
+     - serious
+     - Alternating prefix sum, with the hand-over carrying the hypothesis's
+       last received level from the same word as its expected word.
+     - ``+test=choices``, with precoded streams from each of the four start
+       levels counting no error, and ``+test=errors``, with one symbol error
+       per line error.
+   * - DR-3
+     - Two hits on one bin three cycles apart. The second one's read is taken
+       on the edge of the first one's write, the macro does not write
+       through, and the first has left the pipeline, so a bin at 1,000 ends
+       at 1,001.
+     - serious
+     - Forward the count from the increment stage, the write stage and the
+       last write.
+     - ``+test=errors``, with hits on one bin at spacings of 1 to 5 cycles,
+       alone and in runs, and a host read on the edge of a write to the same
+       bin.
+   * - DR-4
+     - A bin holds 5,000 and hits arrive in the three cycles before a clear.
+       They write 5,001 to 5,003 after the clear and set the valid bit again,
+       and a following hit takes the forwarded 5,003.
+     - serious
+     - The clear also zeroes every count in flight and in the forwarding
+       registers, and the *Interface specification*, section Histograms,
+       states which events count.
+     - ``+test=clear``, with a clear in each cycle of a run of hits on one
+       bin.
+   * - DR-5
+     - One line error on a precoded stream corrupts two decoded symbols, up
+       to four bits. With a reseed on two bit errors the hypothesis takes a
+       wrong seed when the error lies in the seed bits, and one line error
+       then counts as 6.8 bits (PRBS31Q, Gray, precoded).
+     - moderate
+     - Reseed only on more than four bit errors.
+     - ``+test=errors``, with single line errors at every symbol position
+       during the search, which still locks on the right choice.
+   * - DR-6
+     - A reset of lane 3's forwarded side alone while it is locked flushes the
+       FIFO. The tracker then runs about 64 symbols out of step and counts
+       about 48 false errors in every word until the window ends. An overflow
+       does the same, and a stopped forwarded clock leaves the lane showing
+       lock with no errors.
+     - serious
+     - Loss of lock on a flush, an overflow or a set time without words, with the
+       cause in the event. The throughput run uses a forwarded period of about
+       985 ps, which fills the FIFO without overflow over its window.
+     - ``+test=loss``, with each cause on a locked lane and the counts frozen
+       at the last good word, and ``+test=throughput``.
+   * - DR-7
+     - Holding scan_en at 1 in shift mode leaves the scan enable tree untimed,
+       and the ASAP7 ICG with its test enable held at 1 passes no edge, so
+       the registers behind the clock gates go untimed and unrepaired in
+       shift.
+     - serious
+     - Only test_mode is set by case analysis in shift. scan_en is a timed
+       input on scan_clk, and the gates take their test enable from it.
+     - Shift-mode timing (early sign-off) at both levels.
+   * - DR-8
+     - An AHB write waits when core_rst_n asserts. The hclk half answers
+       ERROR but its request still stands, so the write is performed after the
+       reset, and twice if the master retries. With a toggle handshake,
+       hresetn alone returns the hclk toggle to 0 and the core half sees a
+       request that was never made.
+     - serious
+     - Both halves are held in reset while either reset is asserted, the
+       request is withdrawn before the ERROR, and the core half starts only
+       after it has seen the request idle.
+     - ``+test=resets``, with each reset asserted in each cycle of a transfer, and
+       an access in the first cycle after each reset ends.
+   * - DR-9
+     - With an over-driven lane or errors in every word there are no
+       bubbles, so a host read of a bank never completes and hreadyout stays
+       low.
+     - moderate
+     - After 16 cycles of waiting the bank asks its lane for one bubble on
+       ``cmd_bubble``.
+     - ``+test=hostread``, with a bank read that completes within the stated
+       bound while bin events come every cycle.
+   * - DR-10
+     - Beside the keep-out, above lane 7, there were 20 µm, and a bank of two
+       macros side by side with its logic between them needs about 31 µm.
+       Side margins of 8 µm left rows under 14 µm, which the kit leaves
+       without taps.
+     - serious
+     - Each bank's macros stacked in one column facing east into its logic
+       (about 26 µm wide), and 14 µm side margins, which leave 26 µm beside
+       the keep-out.
+     - Top floorplan with the floorplan check, which holds the keep-out and
+       the tapped rows.
+   * - DR-11
+     - From a north-east core_clk pin to lane 0's pin is about 632 µm. On M6
+       with LVT repeaters the trunk alone takes about 250 ps at SS, and with
+       the port buffer and scan mux 316 ps, against a top share of 270 ps.
+     - serious
+     - A hand-built balanced trunk on double-width upper-layer wires with
+       SLVT repeaters, and a split of about 300 ps in the lane and at most
+       350 ps at the top.
+     - Top clock tree at SS with the skew script, giving insertion and skew
+       at every lane placement (planned).
+   * - DR-12
+     - The forwarded clock passes the port buffer (25 ps), the AO22 scan mux
+       (41 ps) and a BUFx24 into 75 fF (51 ps), about 127 ps with wire in
+       LVT against 120 ps. Data bits with only a port buffer land about
+       100 ps ahead of their clock.
+     - serious
+     - SLVT for those three cells (about 106 ps), the budget measured from
+       the lane's partition pin, and each data bit delayed by like cells.
+     - Skew script on every lane placement at SS and FF (planned).
+   * - DR-13
+     - The reseed loop of state fan-out, four XOR levels, a seven-level
+       detect, select fan-out, seed mux and pattern select takes about
+       713 ps of the 740.74 ps cycle with the strongest LVT cells, leaving
+       28 ps for wires, and 820 ps with small cells.
+     - serious
+     - Register the expected word and compute both candidate next words
+       beside the detect, so that the loop is a flop, XOR, detect, fan-out
+       and mux, about 560 ps.
+     - Lane placement at SS, with the loop's worst path in the run record.
+   * - DR-14
+     - The event stream leaves 740.74 - 300 - 22.2 = 418.5 ps inside the
+       block, not 440 ps, and AHB-Lite 1,175 ps, not 1,250 ps.
+     - moderate
+     - The plan's figures are corrected.
+     - Top port paths.
+   * - DR-15
+     - The macros' 50 ps hold, 55 ps with the typical-view derate, plus
+       8 ps of uncertainty, against a 34 ps clock to output at FF, leaves
+       each macro input about 29 ps short. That is about 1,800 delay cells
+       that the top's estimate lacks.
+     - moderate
+     - Tap the macros' clock pins about 40 ps ahead of the bank flip-flops.
+     - Top fast-corner hold after the clock tree (planned).
+   * - DR-16
+     - A gearbox room test that leaves out the same cycle's output refuses a
+       word at 80 symbols and falls below 48 symbols a cycle.
+     - moderate
+     - The room test counts the same cycle's output, so the fill runs 64,
+       80, 96, 112 and repeats.
+     - ``+test=throughput``, whose ``lane_symbols_per_cycle`` figure must be
+       at least 48.
+   * - DR-17
+     - A dead lane sends a constant level 0, or 2 with precoding. Every
+       decoded word is all zeros, the all-zero sequence matches itself after
+       a reseed, and the lane locks with no errors.
+     - serious
+     - An all-zero decoded word counts as fully errored, so it never locks a
+       lane and is never a hand-over word.
+     - ``+test=loss``, in which constant levels 0 and 2 never lock.
+   * - DR-18
+     - On a precoded lane, one line error in the last symbol of the
+       hand-over word gives the tracker a wrong first carry, and every later
+       symbol counts as an error.
+     - serious
+     - Hand over only from a word that the winner decodes with no bit error,
+       after its window.
+     - ``+test=loss``, with an error in each symbol of the hand-over word and
+       no false errors counted after lock.
+   * - DR-19
+     - The 418 ps event-stream budget leaves out the core_clk insertion to
+       the port registers, so a chip peer clocked at the pin's phase fails
+       by that insertion.
+     - serious
+     - The stream and AHB-Lite budgets are specified against the clock phase
+       of the port registers, whose insertion at each corner the hand-off
+       constraints give, and the chip clocks its peers at that phase.
+     - *Interface specification*, section Block ports, *Integration
+       notes*, section Port timing, and the top port paths after the clock
+       tree (planned).

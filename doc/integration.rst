@@ -1,0 +1,177 @@
+Integration notes
+=================
+
+Girona-ED is delivered to the chip as one hard block, ``girona_ed``, about
+706 x 202 µm at the plan's starting cell area (the outline is recomputed from
+the first synthesis). It holds eight placements of the ``ed_lane`` partition
+and its 20 SRAM macros. The block is placed with its south edge towards the eight SerDes receivers, lane
+0 at the west, and its north edge towards the chip fabric and the core PLL.
+Its ports and registers are specified in the *Interface specification*, and
+its structure and budgets in the *Design plan*.
+
+Deliverables
+------------
+
+Every view is rebuilt by make from a clean checkout.
+
+======== =========================== ====================================================
+View     Levels                      Contents
+======== =========================== ====================================================
+GDS      ``girona_ed``               the whole layout, with the lanes and macros merged
+LEF      ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions and
+                                     supply pins
+Liberty  ``girona_ed``, ``ed_lane``  timing model, one file per corner
+Netlist  ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
+                                     stitched
+SPEF     ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
+SDC      ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
+======== =========================== ====================================================
+
+The lane's views serve flat timing of the whole block, in which each of the
+eight placements reads the same lane netlist and parasitics. Figures that
+rest on the macros' typical-only Liberty view are estimates.
+
+====== ======= ============ =============================================
+Corner Supply  Temperature  Use
+====== ======= ============ =============================================
+SS     0.63 V  100 C        setup, with 5% OCV
+TT     0.70 V  25 C         power and static IR drop
+FF     0.77 V  0 C          hold
+====== ======= ============ =============================================
+
+Lane abstract
+-------------
+
+``ed_lane`` is about 75.9 x 104.5 µm at the starting cell area (recomputed
+from the first synthesis) and is placed eight times in orientation R0, lane
+``N`` with its south-west corner at x = 14.3 + 86.0N µm, y = 6.5 µm in the
+starting outline. It routes on M1 to M6, so the top and the chip may pass
+over it on M7 and above. Its supply pins are on M6 and its signal
+pins on M4 and M5. The LEF gives every pin's position, and the order along
+each edge is as follows.
+
+===== ====================================================================== =====
+Edge  Pins, from west to east or from south to north                         Count
+===== ====================================================================== =====
+South rx_data[0] to rx_data[63], fwd_rst_n, fwd_clk, rx_valid, rx_data[64]    131
+      to rx_data[127]
+North the event outputs (``event_*``) and cmd_bubble under the bank logic,    136
+      the configuration inputs (``cfg_*``) and core_rst_n, core_clk at the
+      centre, then the other command inputs (``cmd_*``) and the status
+      outputs (``status_*``)
+West  scan_clk, scan_en, test_mode, scan_in[2:0]                              6
+East  scan_out[2:0]                                                           3
+===== ====================================================================== =====
+
+Every lane input goes into a flip-flop and every lane output comes from one,
+so every arc of the lane's Liberty model starts at one of its clock pins. The block's receive port
+``rx_data_N[k]`` stands directly under lane ``N``'s pin ``rx_data[k]``, and so
+do the other receive ports.
+
+Clocks
+------
+
+=========== ========================================= ============ ===========================
+Clock pin   Place                                     Frequency    Source
+=========== ========================================= ============ ===========================
+core_clk    north edge, just west of the keep-out     1.35 GHz     core PLL in the keep-out
+fwd_clk_N   south edge, among lane N's receive ports  830.08 MHz   SerDes receiver of lane N
+hclk        north edge, with the AHB-Lite ports       400 MHz      chip fabric
+scan_clk    west edge, with the test ports            100 MHz      test pin, shift only
+=========== ========================================= ============ ===========================
+
+All clocks are asynchronous to each other, and so are the eight forwarded
+clocks (N = 0 to 7). The hand-off constraints bound every crossing inside
+the block by a maximum delay with no hold check, and declare no clock
+groups. Chip constraints that time the block flat must keep those bounds, and
+so must not declare groups that cover the block's clocks. Inside the block
+core_clk has at most 650 ps of insertion and 120 ps of skew at SS.
+
+Port timing
+-----------
+
+================== ======================================= ========== ======================= ===================
+Interface          Ports                                   Clock      Outside the block       Referred to
+================== ======================================= ========== ======================= ===================
+Receive, lane N    rx_data_N, rx_valid_N                   fwd_clk_N  change 150 ps to 480 ps clock pin
+                                                                      after the rising edge
+AHB-Lite           hsel, haddr, htrans, hwrite, hsize,     hclk       1,250 ps in and out     port registers
+                   hwdata, hready, hrdata, hreadyout,
+                   hresp
+Event stream       stream_data, stream_valid, stream_ready core_clk   300 ps in and out       port registers
+================== ======================================= ========== ======================= ===================
+
+The receive ports are timed at the pins. Each lane captures its data on the
+rising edge of fwd_clk_N that follows the change, and its own capture tree
+keeps the forwarded clock and the data matched from the pins on. The chip
+must therefore deliver each lane's data within the stated window of its
+forwarded clock at the block pins.
+
+The AHB-Lite and event-stream delays are referred to the clock phase of the
+block's port registers, not to the clock pin. Inside the block this leaves
+1,175 ps for AHB-Lite and 418.5 ps for the event stream in each direction,
+whatever the insertion. The chip must clock the peer registers of these
+ports, the fabric's AHB-Lite master and the stream's sink, at the phase of
+the block's port registers, which arrives later than the clock pin by the
+insertion in the table below. A peer clocked at the pin's phase loses that
+insertion from its budget and fails. The hand-off constraints give the same
+figures at each corner.
+
+====== =================================== ===================================
+Corner core_clk at the stream registers    hclk at the AHB-Lite registers
+====== =================================== ===================================
+SS     from the clock tree run             from the clock tree run
+TT     from the clock tree run             from the clock tree run
+FF     from the clock tree run             from the clock tree run
+====== =================================== ===================================
+
+In the constraints every input is driven by a BUFx4_ASAP7_75t_R and every
+output drives 5 fF.
+
+Resets
+------
+
+The resets are core_rst_n (north edge, beside core_clk), hresetn (with the
+AHB-Lite ports) and fwd_rst_n_0 to fwd_rst_n_7 (with each lane's receive
+ports), all active low. Each may be asserted asynchronously, and is released
+through a synchronizer in its own domain, so its release needs no timing at
+the pin. A reset must stay asserted for at least its minimum length while the
+clocks of the domains that it clears run. The minimum lengths, and what each
+reset alone does, are specified in the *Interface specification*, section
+Resets.
+
+Test mode and scan chains
+-------------------------
+
+test_mode is static. At 1 it clocks every domain from scan_clk and lets each
+reset pin pass its synchronizer, and it must be 0 in functional use. scan_en
+is a timed input on scan_clk, so the shift constraints time the capture
+cycles at scan_clk as well as the shift. The block has 30 chains on
+scan_in[29:0] and scan_out[29:0], on the west edge. Each chain stays in one
+clock domain. The assignment of chains to lanes and domains is given in the
+*Interface specification*, section Block ports. The chains are stitched by
+location in the layout, so their lengths and order are those of the routed
+netlist, and every flip-flop in them inverts its data.
+
+Power
+-----
+
+The supply pins are VDD and VSS, on the block's M9 grid. The top carries its
+grid on M8 and M9 down to M7 straps over the lanes, which meet the lanes' M6
+supply pins. The static drop on each rail is held within 3% of the supply,
+split as 1.5% in the lane and 1.5% in the top, because the drops of the two
+levels add. At TT, 0.70 V, that is 10.5 mV for each level. The 3% counts from
+the block's supply pins, so the chip grid's own drop to those pins comes on
+top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
+alike, is counted at 2 mW. The block is expected near 0.2 W, and the
+measured figure comes from the workload activity at TT.
+
+Keep-out
+--------
+
+The 60 x 60 µm keep-out fills the block's north-east corner, the last 60 µm
+of its north and east edges (from x = 646.3 µm and y = 142.0 µm in the
+starting outline), and holds the core PLL and its loop filter. The block
+places no cells there and routes nothing below M6 across it. The
+core_clk pin stands on the north edge just west of it, so that the PLL output
+reaches the pin over a short wire.
