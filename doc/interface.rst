@@ -67,8 +67,10 @@ Rounds and windows. With ``NUM_HYPOTHESES`` units (2 to 8; the block uses
 8), the eight choices are tried in ``ceil(8 / NUM_HYPOTHESES)`` rounds; in
 round ``r`` unit ``i`` tries choice ``r * NUM_HYPOTHESES + i``, and a unit
 whose choice would be 8 or more is idle. A round lasts one seed word, which
-is not counted, and then one window of ``2^window_log2`` check words, over
-which each unit counts its bit errors (saturating at 65,535). When the last
+is not counted and always reseeds, and then one window of
+``2^window_log2`` check words, over which each unit counts its bit errors
+(saturating at 65,535). ``LOCK_THRESHOLD`` is read when the last round
+ends. When the last
 round ends, the winner is the choice with the fewest window errors that is
 below ``LOCK_THRESHOLD``, the lowest choice on a tie. With no winner, the
 search starts again at round 0.
@@ -129,8 +131,17 @@ Cause Name        Condition
 4     restart     ``LANE_CONFIG`` is written, or a restart command is given
 ===== =========== ===================================================================
 
-Counts are frozen at the last check word before the cause, which is never
-counted. The lane then searches again if it is enabled.
+Cause 0 is taken at the first check word that takes the window's count past
+``UNLOCK_THRESHOLD``, which is read at lock and at the start of each window.
+Clearing ``enable`` while locked is cause 4. When causes meet in one cycle,
+the event gives the lowest cause number. Counts are frozen at the last check
+word before the cause, which is never counted, and a later lock counts on
+from them; only a clear command zeroes them.
+
+After a loss of lock, and after a flush while unlocked, the search starts
+again at round 0 within 16 core cycles, if the lane is enabled. Words in
+between are not searched. A flush while the core domain itself is in reset
+gives no event.
 
 Events
 ------
@@ -169,7 +180,10 @@ cycles, or at any spacing, count exactly.
 - A histogram clear zeroes both histograms of a lane at once. Events that
   reached the bank's input in the cycle of the clear or earlier are not
   counted; events that reach it in any later cycle are.
-- A host read waits for a cycle in which the lane sends no event. After 16
+- A host read whose turn falls in the cycle of a clear, or earlier, returns
+  the count before the clear.
+- A host read waits for a cycle in which the lane sends no bin event (lock,
+  loss-of-lock and overflow events leave the cycle free). After 16
   cycles of waiting, the bank asks the lane for one cycle without a word, so
   a read completes within 40 core cycles of reaching the bank whatever the
   traffic.
@@ -200,8 +214,11 @@ pointer, and the trigger record's index.
 A host read of ring entry ``i`` returns its stored record. A read that meets
 a write to the same memory waits; a read of the entry being written returns
 the new record. The mode must only be changed while no events arrive, and
-changing it empties the ring. In stream mode ring reads return undefined
-data.
+changing it empties the arrival registers, queues and ring, and clears the
+trigger; drop counters and the time count keep their values. In stream mode
+ring reads return undefined data. Arm and trigger commands are ignored in
+stream mode; both in one write arm and then trigger. While the ring is frozen,
+arriving records are discarded without counting as drops.
 
 The stream port is valid/ready on ``core_clk``. A record is transferred on a
 rising edge with ``stream_valid`` and ``stream_ready`` both 1.
@@ -364,8 +381,8 @@ fwd_rst_n_N 20 ns            Lane N's capture registers and input FIFO are flush
 
 While any reset is asserted, the port behind it accepts nothing: a lane
 drops words while its forwarded side or the core domain is in reset,
-``stream_valid`` is 0 during core reset, and ``hreadyout`` is 1 with an
-ERROR answer for any transfer while the core domain is in reset. The first
+``stream_valid`` is 0 during core reset, and any transfer while the core
+domain is in reset gets the two-cycle ERROR response. The first
 AHB transfer after any reset ends is served normally once both halves of the
 bridge are out of reset.
 
