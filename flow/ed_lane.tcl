@@ -1,0 +1,29 @@
+set target_utilization 0.66
+set tree_and_repair_allowance 0.10
+set core_margin 0.54
+set placement_density 0.72
+
+# pin plan
+set receive_layer M5
+set control_layer M5
+set scan_layer M4
+set supply_pin_layer M6
+
+set receive_west_pins [bus_bits rx_data 64]
+set receive_east_pins [lrange [bus_bits rx_data 128] 64 end]
+set receive_pins [concat $receive_west_pins fwd_rst_n fwd_clk rx_valid $receive_east_pins]
+
+# the event pins and cmd_bubble stand under the bank logic, east of the bank's memory column
+set event_pins [concat event_valid [bus_bits event_kind 2] [bus_bits event_bin 6] [bus_bits event_interval 6] \
+  [bus_bits event_position 6] cmd_bubble]
+set event_span {9.0 25.0}
+set control_west_pins [concat cfg_enable cfg_pattern [bus_bits cfg_window_log2 5] [bus_bits cfg_lock_threshold 16] \
+  [bus_bits cfg_unlock_threshold 16] core_rst_n]
+set control_east_pins [concat cmd_restart cmd_snapshot cmd_clear [bus_bits cmd_read_select 2] status_locked \
+  [bus_bits status_choice 3] [bus_bits status_count 64]]
+
+set scan_input_pins [concat scan_clk scan_en test_mode [bus_bits scan_in 3]]
+set scan_output_pins [bus_bits scan_out 3]
+
+# scan chains by clock root
+set scan_chains {fwd_clk {0} core_clk {1 2}}

@@ -1,0 +1,251 @@
+source flow/settings.tcl
+
+read_physical
+read_libraries
+read_verilog $results_dir/1_synth.v
+link_design $level
+set_up_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set row_height 0.27
+# lane origins and widths on 0.432 um, a multiple of the site and of the M3 to M5 track pitches, so that
+# the lane's pins land on the top's tracks
+set x_grid 0.432
+set report [open $reports_dir/2_1_floorplan.rpt w]
+
+proc place_pin_row {pins edge from to layer} {
+  set count [llength $pins]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set index 0
+  foreach pin $pins {
+    set along [expr {$count > 1 ? $from + $index * $step : ($from + $to) / 2.0}]
+    set along [expr {$::pin_track_offset + [snap [expr {$along - $::pin_track_offset}] $::pin_track_pitch]}]
+    switch $edge {
+      south {set location [list $along 0.0]}
+      north {set location [list $along $::die_height]}
+      west {set location [list 0.0 $along]}
+      east {set location [list $::die_width $along]}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+if {$level eq "ed_lane"} {
+  # die from the synthesized area, the scan flops and the tree and repair allowance
+  set cell_area 0.0
+  set scan_growth 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp $flop_pattern [$master getName] -> drive flavour]} {
+      set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+      set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+      set scan_growth [expr {$scan_growth + $scan_area - $area}]
+    }
+  }
+  set core_target [expr {($cell_area + $scan_growth) * (1.0 + $tree_and_repair_allowance) / $target_utilization}]
+
+  # The lane must be at least 72 um wide for bank 7 to stand between lane 7 and the keep-out, and wide enough
+  # that the 3.5 to 1 top leaves room above the lanes for the ring's two stacked memories.
+  set lef [open $platform_dir/lef/fakeram_256x64.lef]
+  regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $lef] -> ram_width ram_height
+  close $lef
+  set ring_height [expr {2 * $ram_height + 3 * $macro_gap}]
+  set lane_width [expr {ceil(($bank_width - $side_margin + $keepout_size) / $x_grid) * $x_grid}]
+  while 1 {
+    set core_width [expr {$lane_width - 2 * $core_margin}]
+    set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+    set lane_height [expr {$core_height + 2 * $core_margin}]
+    set top_width [expr {2 * $side_margin + $lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
+    set top_needed [expr {$port_strip + $lane_height + $ring_height}]
+    if {$top_width / $outline_ratio >= $top_needed} {
+      break
+    }
+    set lane_width [expr {$lane_width + $x_grid}]
+  }
+  set die_width $lane_width
+  set die_height $lane_height
+  puts $report [format "synthesized cell area %.1f um2, scan growth %.1f um2, allowance %.0f%%" \
+    $cell_area $scan_growth [expr {100 * $tree_and_repair_allowance}]]
+  puts $report [format "core target %.1f um2 at %.0f%%, lane %.3f x %.3f um" \
+    $core_target [expr {100 * $target_utilization}] $die_width $die_height]
+
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $site
+  source $platform_dir/openRoad/make_tracks.tcl
+  set_layers
+
+  # receive pins south in bit order, fwd_clk at the centre
+  set centre [expr {$die_width / 2.0}]
+  set pitch [expr {($die_width - 2 * $corner_clearance) / ([llength $receive_pins] - 1)}]
+  set clock_index [lsearch $receive_pins fwd_clk]
+  set first [expr {$centre - $clock_index * $pitch}]
+  set last [expr {$first + ([llength $receive_pins] - 1) * $pitch}]
+  place_pin_row $receive_pins south $first $last $receive_layer
+
+  # core pins north, core_clk at the centre
+  lassign $event_span event_from event_to
+  place_pin_row $event_pins north $event_from $event_to $control_layer
+  place_pin_row $control_west_pins north [expr {$event_to + 0.5}] [expr {$centre - 0.5}] $control_layer
+  place_pin_row {core_clk} north $centre $centre $control_layer
+  place_pin_row $control_east_pins north [expr {$centre + 0.5}] [expr {$die_width - $corner_clearance}] $control_layer
+
+  # scan pins west and east
+  set middle [expr {$die_height / 2.0}]
+  place_pin_row $scan_input_pins west [expr {$middle - 3.0}] [expr {$middle + 3.0}] $scan_layer
+  place_pin_row $scan_output_pins east [expr {$middle - 1.0}] [expr {$middle + 1.0}] $scan_layer
+
+  tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+} else {
+  set lane_block [$db findMaster $lane_master]
+  set lane_width [microns [$lane_block getWidth]]
+  set lane_height [microns [$lane_block getHeight]]
+  set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $x_grid) * $x_grid}]
+  set lane_origin [expr {ceil($side_margin / $x_grid) * $x_grid}]
+  set lane_top [expr {$port_strip + $lane_height}]
+
+  # outline about 3.5 to 1, tall enough for the ring's stacked memories
+  set ram_master [$db findMaster fakeram_256x64]
+  set ram_width [microns [$ram_master getWidth]]
+  set ram_height [microns [$ram_master getHeight]]
+  set die_width [expr {ceil(($lane_origin + ($lane_count - 1) * $lane_pitch + $lane_width + $side_margin) / $x_grid) * $x_grid}]
+  set needed [expr {$lane_top + 2 * $ram_height + 3 * $macro_gap}]
+  set die_height [expr {ceil(max($die_width / $outline_ratio, $needed) / 0.54) * 0.54}]
+  puts $report [format "lane %.3f x %.3f um, pitch %.3f um, die %.3f x %.3f um (%.2f to 1)" \
+    $lane_width $lane_height $lane_pitch $die_width $die_height [expr {$die_width / $die_height}]]
+
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $site
+  source $platform_dir/openRoad/make_tracks.tcl
+  set_layers
+
+  # lanes in a row on the port strip, lane 0 west
+  set lane_x {}
+  foreach inst [get_cells -filter "ref_name == $lane_master" *] {
+    set name [get_full_name $inst]
+    regexp {u_lane_([0-9]+)$} $name -> lane
+    set x [expr {$lane_origin + $lane * $lane_pitch}]
+    dict set lane_x $lane $x
+    place_inst -name $name -location [list $x $port_strip] -orientation R0 -status FIRM
+    puts $report [format "%-12s R0 at %.3f %.3f" $name $x $port_strip]
+  }
+
+  # channels between lanes, routing only
+  for {set lane 0} {$lane < $lane_count - 1} {incr lane} {
+    set x1 [expr {[dict get $lane_x $lane] + $lane_width}]
+    set x2 [dict get $lane_x [expr {$lane + 1}]]
+    create_blockage -region [list $x1 $port_strip $x2 $lane_top]
+    puts $report [format "channel %d: %.3f um" $lane [expr {$x2 - $x1}]]
+  }
+
+  # bank memories stacked above the west part of each lane, pins facing east
+  set memory_y [expr {$lane_top + $macro_gap}]
+  set regfile_height [microns [[$db findMaster fakeregfile_64x64] getHeight]]
+  foreach inst [get_cells -filter "ref_name == fakeregfile_64x64" *] {
+    set name [get_full_name $inst]
+    regexp {u_bank_([0-9]+)} $name -> lane
+    set step [lsearch $bank_memories [lindex [regexp -inline {(transition|interval)_ram} $name] 0]]
+    set y [expr {$memory_y + $step * ($regfile_height + $macro_gap)}]
+    place_inst -name $name -location [list [dict get $lane_x $lane] $y] -orientation $bank_orientation -status FIRM
+    puts $report [format "%-40s %s at %.3f %.3f" $name $bank_orientation [dict get $lane_x $lane] $y]
+  }
+
+  # ring memories in two columns between the bank columns of its lanes, pins towards the ring logic between them
+  lassign $ring_lanes west_lane east_lane
+  set ring_from [expr {[dict get $lane_x $west_lane] + $bank_width + $macro_gap}]
+  set ring_to [expr {[dict get $lane_x $east_lane] - $macro_gap - $ram_width}]
+  foreach column $ring_columns orientation $ring_orientations x [list $ring_from $ring_to] {
+    foreach ram $column step {0 1} {
+      set inst [get_cells -filter "ref_name == fakeram_256x64" *$ram*]
+      set name [get_full_name $inst]
+      set y [expr {$memory_y + $step * ($ram_height + $macro_gap)}]
+      place_inst -name $name -location [list [snap $x 0.054] $y] -orientation $orientation -status FIRM
+      puts $report [format "%-40s %s at %.3f %.3f" $name $orientation [snap $x 0.054] $y]
+    }
+  }
+
+  # keep-out of the core clock source: no cells, no rows and no routing below M6
+  set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+  create_blockage -region $keepout
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}[lmap value $keepout {dbu $value}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu [lindex $keepout 1]] || [$box xMax] <= [dbu [lindex $keepout 0]]} {
+      continue
+    }
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set row_site [$row getSite]
+    set orientation [$row getOrient]
+    set sites [expr {([dbu [lindex $keepout 0]] - [lindex $origin 0]) / [$row_site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site {*}$origin $orientation HORIZONTAL $sites [$row_site getWidth]
+  }
+  puts $report [format "keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
+
+  # receive ports under their lane pins
+  foreach port $receive_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
+        set box [$iterm getBBox]
+        set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+        place_pin_row [list $port] south $x $x $port_layer_vertical
+      }
+    }
+  }
+
+  # north ports: host interface west, stream at the centre, core clock beside the keep-out
+  place_pin_row $ahb_ports north {*}$ahb_span $port_layer_vertical
+  set centre [expr {$die_width / 2.0}]
+  place_pin_row $stream_ports north [expr {$centre - $stream_width / 2}] [expr {$centre + $stream_width / 2}] $port_layer_vertical
+  set keepout_x [lindex $keepout 0]
+  place_pin_row $core_ports north [expr {$keepout_x - 6.0}] [expr {$keepout_x - 4.0}] $port_layer_vertical
+
+  # test ports west, beside the lanes
+  place_pin_row $test_ports west [expr {$port_strip + 4.0}] [expr {$lane_top - 4.0}] $port_layer_horizontal
+
+  # register file in the north-west, near the host pins
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    foreach module $register_file_modules {
+      if {[string match $module.* [$inst getName]] || [string match $module/* [$inst getName]]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set member_area [expr {$member_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells of the register file ($register_file_modules) in the netlist"
+  }
+  set region_bottom [expr {$lane_top + $macro_gap}]
+  set region_top [expr {$die_height - $core_margin}]
+  set region_left [expr {[dict get $lane_x 0] + $bank_width}]
+  set region_width [expr {$member_area / $register_file_density / ($region_top - $region_bottom)}]
+  set region_right [expr {min($region_left + max($region_width, 20.0), [dict get $lane_x 1] - $macro_gap)}]
+  set region [odb::dbRegion_create $block register_file]
+  odb::dbBox_create $region [dbu $region_left] [dbu $region_bottom] [dbu $region_right] [dbu $region_top]
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts $report [format "register file: %d cells, %.1f um2, region %.3f %.3f %.3f %.3f" \
+    [llength $members] $member_area $region_left $region_bottom $region_right $region_top]
+
+  lassign $tap_halo halo_x halo_y
+  tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y \
+    -row_min_width 12
+}
+
+puts $report [format "rows %d" [llength [$block getRows]]]
+close $report
+save_stage 2_1_floorplan

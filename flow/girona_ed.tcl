@@ -1,0 +1,35 @@
+set core_margin 0.54
+set placement_density 0.60
+set tap_halo {1.08 0.54}
+
+# lanes, banks and ring
+set lane_master ed_lane
+set bank_memories {transition_ram interval_ram}
+set bank_orientation MY
+set ring_lanes {3 4}
+set ring_columns {{u_ram_0 u_ram_1} {u_ram_2 u_ram_3}}
+set ring_orientations {MY R0}
+# The core-side registers read lane and bank data across the die in one cycle, so only the host side is held
+# in the north-west. Held there too, those reads missed setup by about 680 ps at placement, against 400 ps free.
+set register_file_modules {u_ahb_slave u_bridge}
+set register_file_density 0.40
+
+# pin plan
+set port_layer_vertical M5
+set port_layer_horizontal M4
+set supply_pin_layer M9
+
+set receive_ports {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend receive_ports fwd_clk_$lane fwd_rst_n_$lane rx_valid_$lane {*}[bus_bits rx_data_$lane 128]
+}
+set ahb_ports [concat hclk hresetn hsel [bus_bits haddr 16] [bus_bits htrans 2] hwrite [bus_bits hsize 3] \
+  [bus_bits hwdata 32] hready [bus_bits hrdata 32] hreadyout hresp]
+set ahb_span {20.0 140.0}
+set stream_ports [concat stream_valid stream_ready [bus_bits stream_data 64]]
+set stream_width 66.0
+set core_ports {core_rst_n core_clk}
+set test_ports [concat scan_clk scan_en test_mode [bus_bits scan_in 30] [bus_bits scan_out 30]]
+
+# scan chains by clock root; chains 0 to 23 run inside the lanes
+set scan_chains {core_clk {24 25 26 27 28} hclk {29}}
