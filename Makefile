@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+LEVELS := ed_lane girona_ed
+BUILD := build
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 4
+THREADS ?= 4
+export THREADS
+
+.PHONY: all synth place early bench signoff ci ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# sources of a level, as its design file lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# content stamps
+# A stamp holds the hash of a stage's command and of the contents of what it reads, and is rewritten only when that
+# hash changes. Make then redoes a stage when an input's content changes, not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a stage of a level: name, inputs, outputs, command and log
+define stage
+$(BUILD)/$(1)/stamps/$(2).sha256: FORCE $(3)
+	$$(call stamp,$(5),$(3))
+
+$(4) &: $(BUILD)/$(1)/stamps/$(2).sha256
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@$(5) || { tail -n 30 $(6); exit 1; }
+endef
+
+# synthesis
+define synthesis
+$(call stage,$(1),1_synth,tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $(call design_files,$(1)),\
+  $(BUILD)/$(1)/1_synth.v,\
+  $(SYNTH) $(1) $(BUILD)/$(1)/1_synth.v $(call design_files,$(1)) > $(BUILD)/$(1)/reports/1_synth.rpt 2> $(BUILD)/$(1)/logs/1_synth.log,\
+  $(BUILD)/$(1)/logs/1_synth.log)
+endef
+
+# layout stages, each reading the file of the one before
+layout_common = flow/settings.tcl flow/$(1).tcl constraints/$(1)_func.sdc
+lane_views = $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib
+level_inputs = $(layout_common) $(if $(filter girona_ed,$(1)),$(lane_views))
+layout_command = LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
+
+define layout
+$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/2_1_floorplan.odb,$(call layout_command,$(1),floorplan,2_1_floorplan),$(BUILD)/$(1)/logs/2_1_floorplan.log)
+$(call stage,$(1),2_2_scan,flow/scan_swap.tcl $(BUILD)/$(1)/2_1_floorplan.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/2_2_scan.odb,$(call layout_command,$(1),scan_swap,2_2_scan),$(BUILD)/$(1)/logs/2_2_scan.log)
+$(call stage,$(1),2_3_pdn,flow/pdn.tcl $(BUILD)/$(1)/2_2_scan.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/2_3_pdn.odb,$(call layout_command,$(1),pdn,2_3_pdn),$(BUILD)/$(1)/logs/2_3_pdn.log)
+$(call stage,$(1),3_1_gpl,flow/global_place.tcl $(BUILD)/$(1)/2_3_pdn.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/3_1_gpl.odb,$(call layout_command,$(1),global_place,3_1_gpl),$(BUILD)/$(1)/logs/3_1_gpl.log)
+$(call stage,$(1),3_2_stitch,flow/scan_stitch.tcl $(BUILD)/$(1)/3_1_gpl.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/3_2_stitch.odb,$(call layout_command,$(1),scan_stitch,3_2_stitch),$(BUILD)/$(1)/logs/3_2_stitch.log)
+$(call stage,$(1),3_3_place,flow/place.tcl $(BUILD)/$(1)/3_2_stitch.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def $(BUILD)/$(1)/3_3_place.v,\
+  $(call layout_command,$(1),place,3_3_place),$(BUILD)/$(1)/logs/3_3_place.log)
+endef
+
+# lane abstract, one corner a session
+abstract_command = CORNER=$(1) LEVEL=ed_lane $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/ed_lane/logs/abstract_$(1).log 2>&1
+abstract_inputs = flow/abstract.tcl $(BUILD)/ed_lane/3_3_place.odb $(call layout_common,ed_lane)
+
+$(eval $(call stage,ed_lane,abstract_SS,$(abstract_inputs),\
+  $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib,$(call abstract_command,SS),$(BUILD)/ed_lane/logs/abstract_SS.log))
+$(eval $(call stage,ed_lane,abstract_TT,$(abstract_inputs),\
+  $(BUILD)/ed_lane/ed_lane_TT.lib,$(call abstract_command,TT),$(BUILD)/ed_lane/logs/abstract_TT.log))
+$(eval $(call stage,ed_lane,abstract_FF,$(abstract_inputs),\
+  $(BUILD)/ed_lane/ed_lane_FF.lib,$(call abstract_command,FF),$(BUILD)/ed_lane/logs/abstract_FF.log))
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
+
+# stage targets by level
+stage_names := synth floorplan scan pdn gpl stitch place
+stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb
+$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7,$(eval \
+  .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
+  $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
+
+.PHONY: ed_lane-abstract
+ed_lane-abstract: $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_TT.lib $(BUILD)/ed_lane/ed_lane_FF.lib
+
+# whole flow
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+place: ed_lane-place ed_lane-abstract girona_ed-place
+
+# constraints and taps on each level's placed layout, or on its netlist before there is one
+early:
+	@status=0; for level in $(LEVELS); do \
+	  database=$(BUILD)/$$level/3_3_place.def; \
+	  [ -f $$database ] || database=$(BUILD)/$$level/1_synth.v; \
+	  echo "$$level: early checks on $$database"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $$database -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-early || status=1; \
+	done; exit $$status
+
+# design file and bench on the RTL
+bench:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-bench || status=1; \
+	done; exit $$status
+
+# whole sign-off, lane first, into the default folders that the top's level check reads
+signoff: place
+	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES)
+
+ci-flow: place
+	@$(MAKE) --no-print-directory early
+
+ci:
+	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory ci-flow
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff-runs

@@ -1,0 +1,94 @@
+include = "signoff/girona_ed.limits.toml"
+design = "designs/girona_ed.json"
+
+# the layout that is judged; -D layout=3_3_place points the logic checks at the placed design
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/girona_ed/1_synth.v"
+def = "build/girona_ed/$layout.def"
+gds = "build/girona_ed/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/girona_ed_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/girona_ed_shift.sdc"]
+
+# chain ends in the functional mode, a tenth of their own domain's cycle outside
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.07]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.07]
+
+# tester window on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
+
+# lane partition
+[[macro]]
+name = "ed_lane"
+lef = "build/ed_lane/ed_lane.lef"
+gds = "build/ed_lane/6_final.gds"
+lib = { slow = "build/ed_lane/ed_lane_SS.lib", typical = "build/ed_lane/ed_lane_TT.lib", fast = "build/ed_lane/ed_lane_FF.lib" }
+
+# memories
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# register bridge
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_write_data"]
+reason = "request fields, held from before the request is raised until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_read_data"]
+reason = "read data, held from before the acknowledge is raised until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+reason = "request level into the core half"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.armed", "u_bridge.acknowledge"]
+reason = "ready and acknowledge levels back into the host half"
+
+# reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fwd_rst_n_*"]
+to = ["u_lane_*"]
+modes = ["func"]
+reason = "the lanes release these resets through reset synchronizers of their own, which the lane's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a reset synchronizer in each domain it clears"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains between these ports"
