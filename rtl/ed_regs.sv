@@ -51,6 +51,7 @@ module ed_regs (
     EXECUTE,
     COUNT_WAIT,
     BANK_WAIT,
+    BANK_TAKE,
     RING_WAIT
   } state_t;
 
@@ -79,6 +80,7 @@ module ed_regs (
   logic [7:0]   lane_locked;
   logic [23:0]  lane_choice;
   logic [511:0] lane_count;
+  logic [511:0] bank_data;
   logic         late_valid;
   logic [2:0]   late_lane;
   logic [2:0]   late_command;
@@ -88,6 +90,13 @@ module ed_regs (
     lane_locked <= status_locked;
     lane_choice <= status_choice;
     lane_count <= status_count;
+  end
+
+  // bank read data
+  // The banks stand along the whole die, so their read data is registered here before the lane select, which
+  // leaves a cycle for the wire and one for the mux.
+  always_ff @(posedge clk) begin
+    bank_data <= bank_read_data;
   end
 
   // address decode
@@ -217,11 +226,14 @@ module ed_regs (
         end
         BANK_WAIT: begin
           if (bank_read_done[decoded_lane]) begin
-            bin_high <= bank_read_data[64*decoded_lane+32 +: 32];
             bank_read_request <= '0;
-            state <= IDLE;
-            access_done <= 1'b1;
+            state <= BANK_TAKE;
           end
+        end
+        BANK_TAKE: begin
+          bin_high <= bank_data[64*decoded_lane+32 +: 32];
+          state <= IDLE;
+          access_done <= 1'b1;
         end
         RING_WAIT: begin
           if (ring_read_done) begin
@@ -242,7 +254,7 @@ module ed_regs (
     case (state)
       EXECUTE: access_read_data <= read_word;
       COUNT_WAIT: access_read_data <= lane_count[64*decoded_lane+32*decoded_high +: 32];
-      BANK_WAIT: access_read_data <= bank_read_data[64*decoded_lane +: 32];
+      BANK_TAKE: access_read_data <= bank_data[64*decoded_lane +: 32];
       RING_WAIT: access_read_data <= ring_read_data[31:0];
       default: ;
     endcase

@@ -6,6 +6,7 @@ module ed_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       test_mode_n;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -15,7 +16,20 @@ module ed_reset_sync (
     end
   end
 
-  // test mode hands the pin straight through so that scan controls every reset
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // test mode bypass
+  // The select is an instantiated and-or cell, as in ed_clock_mux, so that synthesis cannot fold the pin into the
+  // registers' reset logic and test_mode at 0 cuts the raw pin off in every timing and crossing view.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .Y (test_mode_n),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .Y  (rst_out_n),
+    .A1 (stages[1]),
+    .A2 (test_mode_n),
+    .B1 (rst_in_n),
+    .B2 (test_mode)
+  );
 
 endmodule
