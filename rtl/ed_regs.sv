@@ -52,6 +52,7 @@ module ed_regs (
     COUNT_WAIT,
     BANK_WAIT,
     BANK_TAKE,
+    BANK_MERGE,
     RING_WAIT
   } state_t;
 
@@ -69,10 +70,10 @@ module ed_regs (
   logic         decoded_high;
   logic         is_count;
   logic [1:0]   count_select;
-  logic [1:0]   wait_count;
+  logic [2:0]   wait_count;
   logic         write_now;
   logic [31:0]  global_word;
-  logic [31:0]  lane_word;
+  logic [255:0] lane_word;
   logic [31:0]  read_word;
   logic [8:0]   time_high;
   logic [31:0]  bin_high;
@@ -81,6 +82,16 @@ module ed_regs (
   logic [23:0]  lane_choice;
   logic [511:0] lane_count;
   logic [511:0] bank_data;
+  logic [7:0]   lane_select;
+  logic [7:0]   high_select;
+  logic [255:0] lane_pick;
+  logic [31:0]  count_merge;
+  logic [31:0]  count_word;
+  logic [63:0]  bank_merge;
+  logic [63:0]  bank_word;
+  logic [7:0]   lane_write;
+  logic [3:0]   write_offset;
+  logic [15:0]  write_data;
   logic         late_valid;
   logic [2:0]   late_lane;
   logic [2:0]   late_command;
@@ -92,11 +103,36 @@ module ed_regs (
     lane_count <= status_count;
   end
 
-  // bank read data
-  // The banks stand along the whole die, so their read data is registered here before the lane select, which
-  // leaves a cycle for the wire and one for the mux.
+  // lane select
+  // The lanes and banks stand along the whole die, so each lane's word is picked and masked in a register of its
+  // own by a decoded one-hot select, and the eight are then merged by an OR in the next cycle. The wire across the
+  // die and the merge each get a cycle.
   always_ff @(posedge clk) begin
-    bank_data <= bank_read_data;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_select[lane] <= decoded_lane == 3'(lane);
+      high_select[lane] <= decoded_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_pick[32*lane +: 32] <= lane_select[lane] ? lane_word[32*lane +: 32] : '0;
+      bank_data[64*lane +: 64] <= lane_select[lane] ? bank_read_data[64*lane +: 64] : '0;
+    end
+  end
+
+  always_comb begin
+    count_merge = '0;
+    bank_merge = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      count_merge = count_merge | lane_pick[32*lane +: 32];
+      bank_merge = bank_merge | bank_data[64*lane +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_word <= count_merge;
+    bank_word <= bank_merge;
   end
 
   // address decode
@@ -139,23 +175,23 @@ module ed_regs (
 
   always_comb begin
     lane_word = '0;
-    case (decoded_offset[3:0])
-      4'h0: begin
-        lane_word = {23'd0, cfg_window_log2[5*decoded_lane +: 5], 2'd0, cfg_pattern[decoded_lane],
-                     cfg_enable[decoded_lane]};
-      end
-      4'h1: lane_word = {16'd0, cfg_lock_threshold[16*decoded_lane +: 16]};
-      4'h2: lane_word = {16'd0, cfg_unlock_threshold[16*decoded_lane +: 16]};
-      4'h4: lane_word = {25'd0, lane_choice[3*decoded_lane +: 3], 3'd0, lane_locked[decoded_lane]};
-      default: lane_word = '0;
-    endcase
+    for (int lane = 0; lane < 8; lane++) begin
+      case (decoded_offset[3:0])
+        4'h0: begin
+          lane_word[32*lane +: 32] = {23'd0, cfg_window_log2[5*lane +: 5], 2'd0, cfg_pattern[lane], cfg_enable[lane]};
+        end
+        4'h1: lane_word[32*lane +: 32] = {16'd0, cfg_lock_threshold[16*lane +: 16]};
+        4'h2: lane_word[32*lane +: 32] = {16'd0, cfg_unlock_threshold[16*lane +: 16]};
+        4'h4: lane_word[32*lane +: 32] = {25'd0, lane_choice[3*lane +: 3], 3'd0, lane_locked[lane]};
+        4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: lane_word[32*lane +: 32] = lane_count[64*lane+32*high_select[lane] +: 32];
+        default: lane_word[32*lane +: 32] = '0;
+      endcase
+    end
   end
 
   always_comb begin
     if (decoded_global) begin
       read_word = global_word;
-    end else if (decoded_lane_set) begin
-      read_word = lane_word;
     end else if (decoded_bin) begin
       read_word = bin_high;
     end else if (decoded_ring) begin
@@ -196,9 +232,14 @@ module ed_regs (
             state <= IDLE;
             access_done <= 1'b1;
           end else if (is_count) begin
-            // status_count follows the select two cycles after the lane pin, and lane_count one cycle later
+            // status_count follows the select two cycles after the lane pin, lane_count one cycle later, and
+            // the pick and the merge one more each
             cmd_read_select[2*decoded_lane +: 2] <= count_select;
-            wait_count <= 2'd3;
+            wait_count <= 3'd5;
+            state <= COUNT_WAIT;
+          end else if (decoded_lane_set) begin
+            // lane words take the same pick and merge
+            wait_count <= 3'd2;
             state <= COUNT_WAIT;
           end else if (decoded_bin && !decoded_high) begin
             bank_read_request[decoded_lane] <= 1'b1;
@@ -218,8 +259,8 @@ module ed_regs (
           end
         end
         COUNT_WAIT: begin
-          wait_count <= wait_count - 2'd1;
-          if (wait_count == 2'd0) begin
+          wait_count <= wait_count - 3'd1;
+          if (wait_count == 3'd0) begin
             state <= IDLE;
             access_done <= 1'b1;
           end
@@ -231,7 +272,10 @@ module ed_regs (
           end
         end
         BANK_TAKE: begin
-          bin_high <= bank_data[64*decoded_lane+32 +: 32];
+          state <= BANK_MERGE;
+        end
+        BANK_MERGE: begin
+          bin_high <= bank_word[63:32];
           state <= IDLE;
           access_done <= 1'b1;
         end
@@ -253,11 +297,29 @@ module ed_regs (
   always_ff @(posedge clk) begin
     case (state)
       EXECUTE: access_read_data <= read_word;
-      COUNT_WAIT: access_read_data <= lane_count[64*decoded_lane+32*decoded_high +: 32];
-      BANK_TAKE: access_read_data <= bank_data[64*decoded_lane +: 32];
+      COUNT_WAIT: access_read_data <= count_word;
+      BANK_MERGE: access_read_data <= bank_word[31:0];
       RING_WAIT: access_read_data <= ring_read_data[31:0];
       default: ;
     endcase
+  end
+
+  // lane write strobes
+  // The lane configuration registers stand near their lanes across the die, so a lane write is registered here
+  // as a one-hot strobe with its data and reaches them a cycle later.
+  always_ff @(posedge clk) begin
+    write_offset <= decoded_offset[3:0];
+    write_data <= decoded_data[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_write <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_write[lane] <= write_now && decoded_lane_set && decoded_lane == 3'(lane);
+      end
+    end
   end
 
   // configuration registers
@@ -267,11 +329,6 @@ module ed_regs (
       trigger_lanes <= '0;
       trigger_kinds <= '0;
       post_trigger <= '0;
-      cfg_enable <= '0;
-      cfg_pattern <= '1;
-      cfg_window_log2 <= {8{5'd10}};
-      cfg_lock_threshold <= {8{16'd16}};
-      cfg_unlock_threshold <= {8{16'd4096}};
     end else if (write_now) begin
       if (decoded_global && decoded_offset == 6'h01) begin
         stream_enable <= decoded_data[0];
@@ -281,16 +338,29 @@ module ed_regs (
         trigger_kinds <= decoded_data[11:8];
         post_trigger <= decoded_data[25:16];
       end
-      if (decoded_lane_set && decoded_offset[3:0] == 4'h0) begin
-        cfg_enable[decoded_lane] <= decoded_data[0];
-        cfg_pattern[decoded_lane] <= decoded_data[1];
-        cfg_window_log2[5*decoded_lane +: 5] <= decoded_data[8:4];
-      end
-      if (decoded_lane_set && decoded_offset[3:0] == 4'h1) begin
-        cfg_lock_threshold[16*decoded_lane +: 16] <= decoded_data[15:0];
-      end
-      if (decoded_lane_set && decoded_offset[3:0] == 4'h2) begin
-        cfg_unlock_threshold[16*decoded_lane +: 16] <= decoded_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_enable <= '0;
+      cfg_pattern <= '1;
+      cfg_window_log2 <= {8{5'd10}};
+      cfg_lock_threshold <= {8{16'd16}};
+      cfg_unlock_threshold <= {8{16'd4096}};
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_write[lane] && write_offset == 4'h0) begin
+          cfg_enable[lane] <= write_data[0];
+          cfg_pattern[lane] <= write_data[1];
+          cfg_window_log2[5*lane +: 5] <= write_data[8:4];
+        end
+        if (lane_write[lane] && write_offset == 4'h1) begin
+          cfg_lock_threshold[16*lane +: 16] <= write_data;
+        end
+        if (lane_write[lane] && write_offset == 4'h2) begin
+          cfg_unlock_threshold[16*lane +: 16] <= write_data;
+        end
       end
     end
   end
@@ -323,8 +393,10 @@ module ed_regs (
       if (write_now && decoded_lane_set && decoded_offset[3:0] == 4'h3) begin
         cmd_snapshot[decoded_lane] <= decoded_data[0];
       end
-      if (write_now && decoded_lane_set && decoded_offset[3:0] == 4'h0) begin
-        cmd_restart[decoded_lane] <= 1'b1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_write[lane] && write_offset == 4'h0) begin
+          cmd_restart[lane] <= 1'b1;
+        end
       end
       if (late_valid) begin
         cmd_clear[late_lane] <= late_command[0];
