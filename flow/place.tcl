@@ -13,6 +13,12 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement
+
+# setup repair
+# Paths between the top's register file and far lanes are mostly wire, which repair_design buffers for slew only.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement
