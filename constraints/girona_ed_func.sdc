@@ -112,3 +112,11 @@ set_input_delay {*}$host_edge -min 0.0 [get_ports {scan_in[29]}]
 set_input_delay {*}$host_edge -max $host_scan_margin [get_ports {scan_in[29]}]
 set_output_delay {*}$host_edge -min 0.0 [get_ports {scan_out[29]}]
 set_output_delay {*}$host_edge -max $host_scan_margin [get_ports {scan_out[29]}]
+
+# scan path bound
+# In functional mode scan_en is 0 by case analysis and no tester is attached, so no SI pin is sampled and nothing
+# reads scan_out, but the chains' ends still cross up to 700 um between the west-edge test ports and the east
+# lanes. Their setup is bounded to three core cycles instead of one; shift mode times them against scan_clk.
+set scan_bound [expr {3.0 * $core_period}]
+set_max_delay $scan_bound -from [get_ports {scan_in[*]}]
+set_max_delay $scan_bound -to [get_ports {scan_out[*]}]
