@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 4
 export THREADS
 
-.PHONY: all synth place early bench signoff ci ci-flow clean FORCE
+.PHONY: all synth place early bench signoff ci ci-flow check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -114,7 +114,22 @@ signoff: place
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES)
 
+# floorplan and scan targets on each placed level, and the check's own bad case, which must fail
+check-floorplan: place
+	@status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/$$level/logs/check_floorplan.log 2>&1 \
+	    && echo "$$level: floorplan check passed" \
+	    || { echo "$$level: floorplan check failed"; grep FAIL $(BUILD)/$$level/logs/check_floorplan.log; status=1; }; \
+	done; \
+	if LEVEL=ed_lane FLOORPLAN_DEF=tests/cases/ed_lane_bad_floorplan.def $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl \
+	    > $(BUILD)/ed_lane/logs/check_floorplan_bad_case.log 2>&1; then \
+	  echo "floorplan check passed its bad case"; status=1; \
+	else \
+	  echo "floorplan check rejected its bad case"; \
+	fi; exit $$status
+
 ci-flow: place
+	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory early
 
 ci:
