@@ -4,10 +4,10 @@ LEVELS := ed_lane girona_ed
 BUILD := build
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 4
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place early bench signoff ci ci-flow check-floorplan clean FORCE
+.PHONY: all synth place early bench signoff ci ci-flow check-floorplan pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,6 +127,13 @@ check-floorplan: place
 	else \
 	  echo "floorplan check rejected its bad case"; \
 	fi; exit $$status
+
+# layout pictures of the placed levels
+pictures: place
+	@for level in $(LEVELS); do \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$$level openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 \
+	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
+	done
 
 ci-flow: place
 	@$(MAKE) --no-print-directory check-floorplan

@@ -4,4 +4,6 @@ set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$r
 read_physical
 read_def $def_file
 
-save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $reports_dir/$level.png
+# The top is nine times wider than a lane, and its cells vanish below a pixel at the lane's width.
+set width [expr {$level eq "girona_ed" ? 6000 : 1600}]
+save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $reports_dir/$level.png
