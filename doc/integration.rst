@@ -1,9 +1,8 @@
 Integration notes
 =================
 
-Girona-ED is delivered to the chip as one hard block, ``girona_ed``, about
-706 x 202 µm at the plan's starting cell area (the outline is recomputed from
-the first synthesis). It holds eight placements of the ``ed_lane`` partition
+Girona-ED is delivered to the chip as one hard block, ``girona_ed``, 705.888 x
+201.960 µm. It holds eight placements of the ``ed_lane`` partition
 and its 20 SRAM macros. The block is placed with its south edge towards the eight SerDes receivers, lane
 0 at the west, and its north edge towards the chip fabric and the core PLL.
 Its ports and registers are specified in the *Interface specification*, and
@@ -42,10 +41,8 @@ FF     0.77 V  0 C          hold
 Lane abstract
 -------------
 
-``ed_lane`` is about 75.9 x 104.5 µm at the starting cell area (recomputed
-from the first synthesis) and is placed eight times in orientation R0, lane
-``N`` with its south-west corner at x = 14.3 + 86.0N µm, y = 6.5 µm in the
-starting outline. It routes on M1 to M6, so the top and the chip may pass
+``ed_lane`` is 75.6 x 103.68 µm and is placed eight times in orientation R0, lane
+``N`` with its south-west corner at x = 14.256 + 85.968N µm, y = 6.480 µm. It routes on M1 to M6, so the top and the chip may pass
 over it on M7 and above. Its supply pins are on M6 and its signal
 pins on M4 and M5. The LEF gives every pin's position, and the order along
 each edge is as follows.
@@ -170,8 +167,7 @@ Keep-out
 --------
 
 The 60 x 60 µm keep-out fills the block's north-east corner, the last 60 µm
-of its north and east edges (from x = 646.3 µm and y = 142.0 µm in the
-starting outline), and holds the core PLL and its loop filter. The block
+of its north and east edges (from x = 645.888 µm and y = 141.960 µm), and holds the core PLL and its loop filter. The block
 places no cells there and routes nothing below M6 across it. The
 core_clk pin stands on the north edge just west of it, so that the PLL output
 reaches the pin over a short wire.

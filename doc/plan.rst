@@ -96,23 +96,28 @@ first synthesis to the value whose lane cell count comes nearest 37,000. If
 the first synthesis of a level gives more than the sign-off capacity, the
 parameter may go below its range.
 
-The figures below come from the first synthesis. The plan's estimates are
-the starting values, and every size that this plan derives from them is
-recomputed when the measured figures are in. The outlines in the table are
-the first estimate, before the lane is widened for the ring's memories (see
-Floorplan), which at the starting cell area gives about 75.9 x 104.5 µm for
-the lane and 706 x 202 µm for the block.
+The first synthesis gave 30,001 cells for the lane at ``NUM_HYPOTHESES`` = 8,
+the top of the accepted range, which still lies below the 37,000-cell
+estimate, so the parameter stays at 8. The lane area and the outlines follow
+from that synthesis by the rules of the Floorplan section: the cell area with
+the scan flops (7%) and an allowance for tree and repair (10%), at 66%
+utilization, in a lane wide enough for the block's 3.5 to 1 outline to hold
+the ring's stacked memories above the lanes.
 
 ============================================== ================== ==========================
-Figure                                         Starting value     Measured
+Figure                                         Starting value     First synthesis
 ============================================== ================== ==========================
-Lane cells after synthesis                     37,000             from the first synthesis
-``NUM_HYPOTHESES``                             8                  from the first synthesis
-Lane cell area after scan, tree and repair     5,100 µm²          from the first synthesis
-Lane outline, first estimate                   72 x 107 µm        from the first synthesis
-Top's own cells                                27,000             from the first synthesis
-Block outline, first estimate                  674 x 193 µm       from the first synthesis
+Lane cells after synthesis                     37,000             30,001
+``NUM_HYPOTHESES``                             8                  8
+Lane cell area after scan, tree and repair     5,100 µm²          5,043 µm²
+Lane outline                                   72 x 107 µm        75.6 x 103.68 µm
+Top's own cells                                27,000             28,497
+Block outline                                  674 x 193 µm       705.888 x 201.960 µm
+Channels between lanes                         10 µm              10.368 µm
 ============================================== ================== ==========================
+
+Later RTL changes moved the synthesized counts to 29,571 (lane) and 29,914
+(top), which leaves the outline as it is.
 
 Lane pipeline
 -------------
