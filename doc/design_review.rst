@@ -90,7 +90,8 @@ specification*.
      - serious
      - Only test_mode is set by case analysis in shift. scan_en is a timed
        input on scan_clk, and the gates take their test enable from it.
-     - Shift-mode timing (early sign-off) at both levels.
+     - Shift-mode timing (early sign-off) at both levels (run P3: passes on
+       both placed levels; slack in shift mode waits for the clock tree).
    * - DR-8
      - An AHB write waits when core_rst_n asserts. The hclk half answers
        ERROR but its request still stands, so the write is performed after the
@@ -122,7 +123,8 @@ specification*.
        (about 26 µm wide), and 14 µm side margins, which leave 26 µm beside
        the keep-out.
      - Top floorplan with the floorplan check, which holds the keep-out and
-       the tapped rows.
+       the tapped rows (run P3: bank 7 stands beside the keep-out and the check
+       passes).
    * - DR-11
      - From a north-east core_clk pin to lane 0's pin is about 632 µm. On M6
        with LVT repeaters the trunk alone takes about 250 ps at SS, and with
@@ -151,7 +153,8 @@ specification*.
      - Register the expected word and compute both candidate next words
        beside the detect, so that the loop is a flop, XOR, detect, fan-out
        and mux, about 560 ps.
-     - Lane placement at SS, with the loop's worst path in the run record.
+     - Lane placement at SS, with the loop's worst path in the run record
+       (run P3: +27.8 ps, the lane's worst path).
    * - DR-14
      - The event stream leaves 740.74 - 300 - 22.2 = 418.5 ps inside the
        block, not 440 ps, and AHB-Lite 1,175 ps, not 1,250 ps.
