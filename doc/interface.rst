@@ -206,7 +206,8 @@ each record is written at the write pointer, which then advances and wraps,
 overwriting the oldest record. An arm command clears the trigger and starts
 capture. The trigger is the first record, after arming, whose kind is set in
 ``RING_CONTROL.trigger_kinds`` and whose lane is set in
-``RING_CONTROL.trigger_lanes``, or a trigger command. After the trigger record
+``RING_CONTROL.trigger_lanes``; after a trigger command, the trigger is the
+next record written, whatever its kind and lane. After the trigger record
 is written, ``RING_CONTROL.post_trigger`` more records are written and the
 ring freezes until the next arm command. ``RING_STATUS`` gives the write
 pointer, and the trigger record's index.
