@@ -245,6 +245,7 @@ package ed_model_pkg;
   localparam int ACTION_CONFIG = 3;
   localparam int ACTION_DESYNC = 4;
   localparam int ACTION_SNAPSHOT_CLEAR = 5;
+  localparam int ACTION_SNAPSHOT_CLEAR_IN_WORD = 6;
 
   typedef struct {
     int trigger_word;
@@ -301,9 +302,16 @@ package ed_model_pkg;
     int lock_word;
 
     counter_set_t live;
-    counter_set_t snapshot;
-    counter_set_t snapshots[$];
     int last_trigger;
+
+    // a clear in the cycle of a counted word loses that word from the snapshot and from the count
+    bit uncount_next;
+
+    // a snapshot taken while words flow holds the counts at one of the words of its window
+    counter_set_t snapshot_options[int][$];
+    int snapshot_count;
+    int window_numbers[$];
+    int window_last[$];
     bit [63:0] transition_bins[64];
     bit [63:0] interval_bins[64];
     lane_event_t events[$];
@@ -340,8 +348,11 @@ package ed_model_pkg;
       choice = 0;
       phase = PHASE_IDLE;
       live = '0;
-      snapshot = '0;
-      snapshots.delete();
+      uncount_next = 0;
+      snapshot_options.delete();
+      snapshot_count = 0;
+      window_numbers.delete();
+      window_last.delete();
       last_trigger = 0;
       clear_histograms();
       events.delete();
@@ -370,7 +381,7 @@ package ed_model_pkg;
       events.push_back(item);
     endfunction
 
-    function void add_wildcard();
+    function void add_any_run();
       lane_event_t item = '0;
       item.any_run = 1;
       if (events.size() == 0 || !events[events.size()-1].any_run)
@@ -434,9 +445,43 @@ package ed_model_pkg;
         restart_search();
     endfunction
 
-    function void take_snapshot();
-      snapshot = live;
-      snapshots.push_back(live);
+    function void take_snapshot(int number);
+      snapshot_options[number].delete();
+      snapshot_options[number].push_back(live);
+    endfunction
+
+    function int reserve_snapshot();
+      return snapshot_count++;
+    endfunction
+
+    // the window runs from before word first to before word last
+    function void open_snapshot(int first_word, int last_word);
+      int number = reserve_snapshot();
+      snapshot_options[number].delete();
+      if (desynced || last_word <= words) begin
+        snapshot_options[number].push_back(live);
+        return;
+      end
+      window_numbers.push_back(number);
+      window_last.push_back(last_word);
+      if (first_word <= words)
+        snapshot_options[number].push_back(live);
+    endfunction
+
+    function void collect_snapshots(bit closing);
+      int index = 0;
+      while (index < window_numbers.size()) begin
+        int number = window_numbers[index];
+        int size = snapshot_options[number].size();
+        if (size == 0 || snapshot_options[number][size-1] != live)
+          snapshot_options[number].push_back(live);
+        if (closing || window_last[index] <= words) begin
+          window_numbers.delete(index);
+          window_last.delete(index);
+        end
+        else
+          index++;
+      end
     endfunction
 
     function void clear_counters();
@@ -446,16 +491,22 @@ package ed_model_pkg;
     function void apply_action(lane_action_t action);
       case (action.kind)
         ACTION_CAUSE: apply_cause(action.cause);
-        ACTION_SNAPSHOT: take_snapshot();
+        ACTION_SNAPSHOT: take_snapshot(action.config_value);
         ACTION_CLEAR: clear_counters();
         ACTION_SNAPSHOT_CLEAR: begin
-          take_snapshot();
+          take_snapshot(action.config_value);
           clear_counters();
+        end
+        ACTION_SNAPSHOT_CLEAR_IN_WORD: begin
+          take_snapshot(action.config_value);
+          clear_counters();
+          uncount_next = 1;
         end
         ACTION_CONFIG: write_config(action.config_value);
         ACTION_DESYNC: begin
+          collect_snapshots(1);
           desynced = 1;
-          add_wildcard();
+          add_any_run();
         end
         default: ;
       endcase
@@ -467,6 +518,8 @@ package ed_model_pkg;
       action.kind = kind;
       action.cause = cause;
       action.config_value = config_value;
+      if (kind == ACTION_SNAPSHOT || kind == ACTION_SNAPSHOT_CLEAR || kind == ACTION_SNAPSHOT_CLEAR_IN_WORD)
+        action.config_value = reserve_snapshot();
       if (trigger_word < last_trigger)
         action.trigger_word = last_trigger;
       last_trigger = action.trigger_word;
@@ -485,8 +538,15 @@ package ed_model_pkg;
       gearbox.delete();
       for (int k = 0; k < residual; k++)
         gearbox.push_back(2'd0);
-      origin = consumed - residual - longint'(words) * CHECK_SYMBOLS;
-      last_trigger = words;
+      words = 0;
+      origin = consumed - residual;
+      last_trigger = 0;
+    endfunction
+
+    // snapshots already compared with the design need not be kept
+    function void forget_snapshots();
+      if (window_numbers.size() == 0)
+        snapshot_options.delete();
     endfunction
 
     function bit same_state(ed_lane_model other);
@@ -502,13 +562,19 @@ package ed_model_pkg;
         return 0;
       if (gearbox.size() != other.gearbox.size() || actions.size() != other.actions.size())
         return 0;
-      if (restart_open != other.restart_open || skip_words != other.skip_words)
+      if (restart_open != other.restart_open || skip_words != other.skip_words || uncount_next != other.uncount_next)
         return 0;
-      if (live != other.live || snapshots.size() != other.snapshots.size() || events.size() != other.events.size())
+      if (live != other.live || snapshot_count != other.snapshot_count || events.size() != other.events.size())
         return 0;
-      foreach (snapshots[i])
-        if (snapshots[i] != other.snapshots[i])
+      if (window_numbers.size() != other.window_numbers.size())
+        return 0;
+      foreach (snapshot_options[number]) begin
+        if (!other.snapshot_options.exists(number) || snapshot_options[number].size() != other.snapshot_options[number].size())
           return 0;
+        foreach (snapshot_options[number][k])
+          if (snapshot_options[number][k] != other.snapshot_options[number][k])
+            return 0;
+      end
       foreach (events[i])
         if (events[i] != other.events[i])
           return 0;
@@ -579,9 +645,12 @@ package ed_model_pkg;
     // actions due once the stream stops with no whole word left
     function void settle();
       run_actions();
+      collect_snapshots(1);
     endfunction
 
     function void check_word(check_word_t levels);
+      if (window_numbers.size() > 0)
+        collect_snapshots(0);
       if (enable) begin
         if (locked)
           track(levels);
@@ -590,6 +659,8 @@ package ed_model_pkg;
         else if (phase != PHASE_IDLE)
           search(levels);
       end
+      if (!locked)
+        uncount_next = 0;
       carry = levels[95:94];
       words++;
     endfunction
@@ -720,9 +791,12 @@ package ed_model_pkg;
         return;
       end
 
-      live.bits += CHECK_BITS;
-      live.bit_errors += bit_errors;
-      live.symbol_errors += symbol_errors;
+      if (!uncount_next) begin
+        live.bits += CHECK_BITS;
+        live.bit_errors += bit_errors;
+        live.symbol_errors += symbol_errors;
+      end
+      uncount_next = 0;
       unlock_errors += bit_errors;
       unlock_count++;
       if (unlock_count == window_length()) begin

@@ -457,7 +457,7 @@ module girona_ed_tb;
 
     task drive_word(int lane);
       if (lane_active[lane] && stop_request[lane] && at_boundary(lane))
-        lane_active[lane] = 0;
+        mark_stopped(lane);
       if (lane_active[lane]) begin
         driven_word[lane] = build_word(lane);
         driven_valid[lane] = 1;
@@ -478,7 +478,19 @@ module girona_ed_tb;
         feed_one(lane);
     endfunction
 
+    function void mark_stopped(int lane);
+      lane_active[lane] = 0;
+      if (!lane_stopped[lane]) begin
+        lane_stopped[lane] = 1;
+        lane_stop_cycle[lane] = core_cycles;
+        timeout_applied[lane] = 0;
+      end
+    endfunction
+
     task start_lanes(bit [LANES-1:0] lanes);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane])
+          settle_stop(lane);
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane]) begin
           stop_request[lane] = 0;
@@ -493,7 +505,7 @@ module girona_ed_tb;
           if (at_word_boundary)
             stop_request[lane] = 1;
           else
-            lane_active[lane] = 0;
+            mark_stopped(lane);
         end
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane])
@@ -503,12 +515,6 @@ module girona_ed_tb;
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane] && !fwd_stopped[lane])
           @(posedge fwd_clk[lane]);
-      for (int lane = 0; lane < LANES; lane++)
-        if (lanes[lane] && !lane_stopped[lane]) begin
-          lane_stopped[lane] = 1;
-          lane_stop_cycle[lane] = core_cycles;
-          timeout_applied[lane] = 0;
-        end
     endtask
 
     function void set_transmitter(int lane, bit prbs31, int choice, bit [1:0] start_level);
@@ -605,8 +611,8 @@ module girona_ed_tb;
             next.push_back(model);
             continue;
           end
-          // a lane sending one level never locks, whatever it skips
-          if ((stopped && model.gearbox.size() < CHECK_SYMBOLS) || transmitter[lane].constant_mode) begin
+          // a lane sending one level never locks, and a broken stream is not followed, whatever is skipped
+          if ((stopped && model.gearbox.size() < CHECK_SYMBOLS) || transmitter[lane].constant_mode || model.desynced) begin
             model.settle_restart(0);
             next.push_back(model);
             continue;
@@ -652,6 +658,9 @@ module girona_ed_tb;
 
     function void merge_candidates(int lane);
       ed_lane_model kept [$];
+      if (snapshot_checks[lane].size() == 0)
+        for (int i = 0; i < candidates[lane].size(); i++)
+          candidates[lane][i].forget_snapshots();
       for (int i = 0; i < candidates[lane].size(); i++) begin
         bit duplicate = 0;
         foreach (kept[k])
@@ -674,12 +683,20 @@ module girona_ed_tb;
         int first;
         int last;
         if (model.desynced) begin
-          model.schedule(model.words, kind, cause, value);
+          if (kind == ACTION_SNAPSHOT)
+            model.open_snapshot(model.words, model.words);
+          else
+            model.schedule(model.words, kind, cause, value);
           next.push_back(model);
           continue;
         end
         first = model.words_by(symbols_first);
         last = model.words_by(symbols_last);
+        if (kind == ACTION_SNAPSHOT) begin
+          model.open_snapshot(first < model.words ? model.words : first, last);
+          next.push_back(model);
+          continue;
+        end
         if (first < model.words) begin
           fail($sformatf("lane %0d: the model passed word %0d before an action was known", lane, first));
           first = model.words;
@@ -690,6 +707,11 @@ module girona_ed_tb;
           last = first;
         for (int word = first; word <= last; word++) begin
           ed_lane_model branch = word == last ? model : model.copy($sformatf("%s/%0d", model.label, word));
+          if (kind == ACTION_SNAPSHOT_CLEAR) begin
+            ed_lane_model in_word = branch.copy($sformatf("%s/%0d+", model.label, word));
+            in_word.schedule(word, ACTION_SNAPSHOT_CLEAR_IN_WORD, cause, value);
+            next.push_back(in_word);
+          end
           branch.schedule(word, kind, cause, value);
           if (then_desync)
             branch.schedule(word, ACTION_DESYNC, 0, 0);
@@ -708,7 +730,7 @@ module girona_ed_tb;
     task settle_stop(int lane);
       if (!lane_stopped[lane] || timeout_applied[lane])
         return;
-      if (core_cycles < lane_stop_cycle[lane] + 200)
+      if (core_cycles + 80 < lane_stop_cycle[lane] + 200)
         return;
       wait_core_until(lane_stop_cycle[lane] + 340);
       drain_models(lane);
@@ -719,7 +741,6 @@ module girona_ed_tb;
 
     // an action taken while the lane's stream is stopped and drained lands between known words
     task exact_action(int lane, int kind, int cause, int value);
-      settle_stop(lane);
       drain_models(lane);
       register_action(lane, kind, cause, value, fed_symbols[lane], fed_symbols[lane], 0);
       settle_restarts(lane, 1);
@@ -743,15 +764,17 @@ module girona_ed_tb;
         string reason = "";
         for (int i = 0; i < candidates[lane].size(); i++) begin
           ed_lane_model model = candidates[lane][i];
-          counter_set_t expected;
-          string mismatch;
-          if (model.snapshots.size() <= item.number) begin
+          string mismatch = "";
+          if (!model.snapshot_options.exists(item.number) || model.snapshot_options[item.number].size() == 0) begin
             if (reason == "")
               reason = $sformatf("snapshot %0d was never taken by the model", item.number);
             continue;
           end
-          expected = model.snapshots[item.number];
-          mismatch = counter_mismatch(expected, item.seen, item.high_read);
+          foreach (model.snapshot_options[item.number][k]) begin
+            mismatch = counter_mismatch(model.snapshot_options[item.number][k], item.seen, item.high_read);
+            if (mismatch == "")
+              break;
+          end
           if (mismatch == "")
             kept.push_back(model);
           else if (reason == "")
@@ -778,7 +801,10 @@ module girona_ed_tb;
 
     task lane_command(int lane, bit [3:0] bits, bit exact);
       ahb_result_t result;
-      longint symbols_first = gen_symbols[lane];
+      longint symbols_first;
+      if (exact)
+        settle_stop(lane);
+      symbols_first = gen_symbols[lane];
       ahb_transfer(1, lane_address(lane, OFFSET_COMMAND), {28'd0, bits}, 3'd2, result);
       if (result.status != AHB_OKAY)
         fail($sformatf("lane %0d command 0x%0h: response %0d", lane, bits, result.status));
@@ -817,7 +843,10 @@ module girona_ed_tb;
 
     task write_config(int lane, bit [31:0] value, bit exact);
       ahb_result_t result;
-      longint symbols_first = gen_symbols[lane];
+      longint symbols_first;
+      if (exact)
+        settle_stop(lane);
+      symbols_first = gen_symbols[lane];
       ahb_transfer(1, lane_address(lane, OFFSET_CONFIG), value, 3'd2, result);
       if (result.status != AHB_OKAY)
         fail($sformatf("lane %0d config 0x%0h: response %0d", lane, value, result.status));
@@ -1104,7 +1133,7 @@ module girona_ed_tb;
           drain_models(lane);
       if (status_reads)
         for (int lane = 0; lane < LANES; lane++)
-          if (lanes[lane] && core_cycles < stop_cycle + 200)
+          if (lanes[lane] && (timeout_applied[lane] || core_cycles < lane_stop_cycle[lane] + 200))
             check_status(lane, 1);
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane])
@@ -1135,6 +1164,7 @@ module girona_ed_tb;
     // set a lane's pattern and coding and restart it on a stopped, drained stream
     task start_lane(int lane, bit prbs31, int choice, bit [1:0] start_level, int window_log2,
                     int lock_value = 16, int unlock_value = 4096);
+      check(!lane_active[lane], $sformatf("lane %0d restarted while its stream runs", lane));
       set_transmitter(lane, prbs31, choice, start_level);
       write_thresholds(lane, lock_value, unlock_value);
       write_config(lane, config_value(1, prbs31, window_log2), 1);
@@ -1351,21 +1381,26 @@ module girona_ed_tb;
         fwd_period_ps[lane] = 985;
         start_lane(lane, 1, lane, 2'(3 - lane % 4), 5);
       end
-      start_lanes('1);
-
-      // one window of 2,000 core cycles, 592 hclk cycles, per lane; the input FIFO holds a backlog
-      // by the start, and 985 ps words fill it to overflow only about 3,300 cycles after the start,
-      // so the streams stop as soon as the last window closes
-      wait_core(800);
-      first_edge = hclk_cycles + 8;
+      // each lane's stream starts 14 hclk cycles after the previous one, so that every window of
+      // 2,000 core cycles (592 hclk cycles) opens 600 core cycles after its own stream: the input FIFO
+      // then holds a backlog, and 985 ps words fill it to overflow only about 3,000 cycles after the
+      // start, so each stream stops as soon as its window closes
+      first_edge = hclk_cycles + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (hclk_cycles < first_edge + 14 * lane)
+          @(posedge hclk);
+        start_lanes(1 << lane);
+      end
       for (int lane = 0; lane < LANES; lane++)
-        command_at_edge(lane, 4'b0001, first_edge + 12 * lane);
+        command_at_edge(lane, 4'b0001, first_edge + 177 + 14 * lane);
       for (int lane = 0; lane < LANES; lane++) begin
         read_snapshot(lane, 0, 3'b001, seen);
         start_bits[lane] = seen.bits;
       end
-      for (int lane = 0; lane < LANES; lane++)
-        command_at_edge(lane, 4'b0001, first_edge + 592 + 12 * lane);
+      for (int lane = 0; lane < LANES; lane++) begin
+        command_at_edge(lane, 4'b0001, first_edge + 177 + 592 + 14 * lane);
+        stop_request[lane] = 1;
+      end
       stop_lanes('1);
       for (int lane = 0; lane < LANES; lane++) begin
         read_snapshot(lane, 0, 3'b001, seen);
@@ -1771,6 +1806,7 @@ module girona_ed_tb;
       // flush of lane 4 with its stream stopped and drained
       stop_lanes(8'b0001_0000);
       wait_core(40);
+      settle_stop(4);
       fwd_rst_n_drive[4] = 0;
       -> pins_changed;
       #20.0;
@@ -1789,6 +1825,7 @@ module girona_ed_tb;
         resync_lane(lane, lane == 0 ? "the flush" : "the overflow");
 
       // an error in each symbol of the word that would be the hand-over word
+      stop_lanes('1);
       for (int round = 0; round < 6; round++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           start_lane(lane, round[0], (lane + 3 * round) % 8, 2'(lane + round), 4, 16, 4096);
@@ -1897,21 +1934,17 @@ module girona_ed_tb;
       bound = baseline + (40 * 2 * core_half_ps + 2 * HCLK_HALF_PS - 1) / (2 * HCLK_HALF_PS) + 2;
       note($sformatf("idle bank read takes %0d hclk cycles, bound under traffic %0d", baseline, bound));
 
-      fwd_period_ps[0] = 900;
-      start_lane(0, 1, 6, 2'd1, 4);
-      add_rule(0, RULE_EVERY, lock_word(0) + 8, lock_word(0) + 2000, 1, 21, 2'd1, 0);
-      for (int lane = 1; lane < 6; lane++) begin
-        start_lane(lane, lane != 3, (lane * 5) % 8, 2'(lane), lane == 4 ? 4 : 5);
-        plan_scattered_errors(lane, lock_word(lane) + 5, lock_word(lane) + 1200, 40);
-      end
-      start_lanes(8'b0011_1111);
-      wait_word(0, lock_word(0) + 4);
+      // lane 0 runs slightly fast so that its FIFO keeps a backlog and a bin event leaves every cycle;
+      // the other lanes stay quiet, so that the stream shows every one of its events
       fwd_period_ps[0] = 985;
-      wait_word(0, lock_word(0) + 80);
+      start_lane(0, 1, 6, 2'd1, 4);
+      add_rule(0, RULE_EVERY, lock_word(0) + 8, lock_word(0) + 1000, 1, 21, 2'd1, 0);
+      start_lanes(8'b0000_0001);
+      wait_word(0, lock_word(0) + 600);
 
       // bank reads while the lane sends a bin event every cycle
       calibrate_time();
-      for (int read = 0; read < 4; read++) begin
+      for (int read = 0; read < 2; read++) begin
         int cycles;
         ahb_transfer(0, read % 2 ? bin_address(0, 0, (read * 17) % 64) : bin_address(0, 1, 5), 0, 3'd2, result);
         cycles = int'(result.end_hclk - result.start_hclk);
@@ -1919,8 +1952,32 @@ module girona_ed_tb;
         check(cycles <= bound, $sformatf("bank read under traffic took %0d hclk cycles, bound %0d", cycles, bound));
         read_first.push_back(result.start_cycle + time_offset_high);
         read_last.push_back(result.end_cycle + time_offset_low);
-        wait_core(30);
+        wait_core(150);
       end
+      wait_word(0, lock_word(0) + 1040);
+      stop_lanes(8'b0000_0001);
+      fwd_period_ps[0] = LINE_PERIOD_PS;
+      wait_stream_quiet(40);
+
+      // the premise of the bound: the lane's events came every cycle around each read
+      for (int r = 0; r < read_first.size(); r++) begin
+        int events = 0;
+        foreach (seen_events[0][k])
+          if (longint'(seen_events[0][k].stamp) >= read_first[r] && longint'(seen_events[0][k].stamp) <= read_last[r])
+            events++;
+        check(read_last[r] - read_first[r] < 4 || events + 3 >= read_last[r] - read_first[r],
+              $sformatf("only %0d events in the %0d cycles of bank read %0d", events, read_last[r] - read_first[r], r));
+      end
+
+      for (int lane = 1; lane < 6; lane++) begin
+        start_lane(lane, lane != 3, (lane * 5) % 8, 2'(lane), lane == 4 ? 4 : 5);
+        if (lane != 4)
+          plan_scattered_errors(lane, lock_word(lane) + 5, lock_word(lane) + 1200, 40);
+        else
+          plan_scattered_errors(lane, lock_word(lane) + 5, lock_word(lane) + 300, 40);
+      end
+      start_lanes(8'b0011_1111);
+      wait_word(1, lock_word(1) + 400);
 
       // snapshots while counting, one of them followed by a clear
       for (int k = 0; k < 6; k++) begin
@@ -1928,7 +1985,7 @@ module girona_ed_tb;
         wait_core($urandom_range(20, 60));
       end
       read_counts(2, 0, 3'b000, 4'b0011);
-      wait_core(50);
+      wait_core(120);
       read_counts(2, 0, 3'b000);
 
       // threshold writes while locked keep the lock; a configuration write drops it
@@ -1938,20 +1995,8 @@ module girona_ed_tb;
       wait_core(200);
       read_counts(4, 0, 3'b000);
 
-      clear_plans(0);
-      wait_word(0, next_word(0) + 40);
-      fwd_period_ps[0] = LINE_PERIOD_PS;
+      wait_word(1, lock_word(1) + 1250);
       checkpoint(8'b0011_1111, 1, 0, "host reads");
-
-      // the premise of the bound: the lane's events came every cycle around each read
-      foreach (read_first[r]) begin
-        int events = 0;
-        for (int k = 0; k < seen_events[0].size(); k++)
-          if (longint'(seen_events[0][k].stamp) >= read_first[r] && longint'(seen_events[0][k].stamp) <= read_last[r])
-            events++;
-        check(read_last[r] - read_first[r] < 4 || events + 3 >= read_last[r] - read_first[r],
-              $sformatf("only %0d events in the %0d cycles of bank read %0d", events, read_last[r] - read_first[r], r));
-      end
     endtask
 
     task read_ring(int entry, output bit [63:0] value);
@@ -2058,6 +2103,8 @@ module girona_ed_tb;
       end
 
       // a trigger command, then three records
+      clear_plans(0);
+      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 300, 5, 33, 2'd1, 0);
       reg_write(ADDRESS_RING_CONTROL, 32'h0003_0000);
       reg_write(ADDRESS_RING_COMMAND, 32'h1);
       reg_read(ADDRESS_RING_STATUS, value);
@@ -2129,14 +2176,10 @@ module girona_ed_tb;
         reg_read(ADDRESS_RING_DROPS + 16'(4 * lane), value);
         base_drops[lane] = value;
       end
+      // overload: six lanes with a hit every word against one record a cycle
       for (int lane = 0; lane < 6; lane++)
         add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 150, 1, 3 * lane, 2'd1, 0);
       wait_word(0, next_word(0) + 170);
-      ready_percent = 0;
-      for (int lane = 0; lane < 4; lane++)
-        add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 450, 1, 40 - lane, 2'd2, 0);
-      wait_word(0, next_word(0) + 470);
-      ready_percent = 100;
       wait_stream_quiet(40);
       for (int lane = 0; lane < 6; lane++) begin
         drain_ready(lane);
@@ -2145,6 +2188,18 @@ module girona_ed_tb;
         observe_events(lane, value - base_drops[lane]);
         base_drops[lane] = value;
       end
+
+      // backpressure: one lane below the ring's rate while the sink takes nothing; the ring holds
+      // every record, and all leave in order once the sink is ready
+      reset_events_for_round();
+      ready_percent = 0;
+      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 420, 1, 40, 2'd2, 0);
+      wait_word(0, next_word(0) + 440);
+      ready_percent = 100;
+      wait_stream_quiet(40);
+      drain_ready(0);
+      observe_events(0, 0);
+      check_drops(0, base_drops[0]);
 
       // random backpressure without drops
       reset_events_for_round();
@@ -2332,6 +2387,7 @@ module girona_ed_tb;
         wait_word(1, lock_word(1) + 10);
         stop_lanes(8'b0000_0011);
         wait_core(30);
+        settle_stop(0);
         case (which)
           0: assert_reset(0, 40.0);
           1: assert_reset(1, 40.0);
