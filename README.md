@@ -25,15 +25,17 @@ figures below come from commit 5364399 (run P3 in [runs/](runs/index.rst)) unles
 | Lane utilization 66% | 63% after placement, die sized for 66% after tree and repair | run P3 |
 | Channels between partitions at most 12 um | 10.4 um | floorplan |
 | Static IR drop within 3% per rail (1.5% a level) | not measured | open |
-| Throughput at least 48 symbols a lane per core cycle | the testbench's throughput run does not pass yet | open |
+| Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`, forwarded clocks at 985 ps) | bench run +test=throughput, commit 7f2c567 |
 | Lane cells (estimate 37,000, ceiling 74,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized | run P3 |
 | Top's own cells (estimate 27,000, ceiling 54,000) | 29,914 synthesized | run P3 |
 | Sign-off at both levels | not run; `signoff run --early` passes on both placed levels | run P3 |
 
 `signoff/pending` lists every open sign-off item with its figure or reason. What is closed: the specification
-(doc/), the full RTL at size, the reference model and testbench (partly failing, see below), the constraints of
-both modes, and the flow through placement with its floorplan check. What is open: the bench runs listed in
-`signoff/pending`, mutants and coverage, clock trees, routing, GDS, the power grid's drop, the lane abstract from
+(doc/), the full RTL at size, the reference model and testbench, the constraints of both modes, and the flow
+through placement with its floorplan check. The bench passes 8 of its 10 runs on the RTL (commit 7f2c567); the ring
+run fails and the hostread run is not written yet, both listed in `signoff/pending`. Its runs take about 39 s
+together in Verilator, against the 40 s that the sign-off command allows. What is open: those two runs, mutants
+and coverage (mutants join CI once the bench passes), clock trees, routing, GDS, the power grid's drop, the lane abstract from
 a routed lane, the project's own checks that need a clock tree (skew script, clock slew, flat timing), and the
 whole sign-off.
 
