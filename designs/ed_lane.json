@@ -50,7 +50,7 @@
       "+test=errors",
       "+test=clear",
       "+test=loss",
-      "+test=hostread",
+      "+test=host",
       "+test=ring",
       "+test=resets",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7"

@@ -111,7 +111,7 @@ specification*.
      - moderate
      - After 16 cycles of waiting the bank asks its lane for one bubble on
        ``cmd_bubble``.
-     - ``+test=hostread``, with a bank read that completes within the stated
+     - ``+test=host``, with a bank read that completes within the stated
        bound while bin events come every cycle.
    * - DR-10
      - Beside the keep-out, above lane 7, there were 20 µm, and a bank of two

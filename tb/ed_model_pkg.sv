@@ -108,7 +108,7 @@ package ed_model_pkg;
   endclass
 
   // bit-serial continuation of a 96-bit word, bit i being b(base + i)
-  function automatic pattern_word_t follow_word(bit prbs31, pattern_word_t word);
+  function automatic pattern_word_t follow_word_serial(bit prbs31, pattern_word_t word);
     bit [30:0] history;
     pattern_word_t next;
     for (int k = 0; k < 31; k++)
@@ -128,32 +128,44 @@ package ed_model_pkg;
     return 31'h0000_1803;
   endfunction
 
-  function automatic pattern_word_t follow_word_by_reduction(bit prbs31, pattern_word_t word);
-    int length = pattern_length(prbs31);
-    bit [31:0] remainder;
-    bit [30:0] reduction = reciprocal_polynomial(prbs31);
-    bit [30:0] state;
-    pattern_word_t next;
-    for (int i = 0; i < length; i++)
-      state[i] = word[CHECK_BITS - length + i];
-    remainder = 32'd1;
-    for (int k = 0; k < length; k++)
-      remainder = remainder << 1;
-    remainder = reduce_remainder(remainder, length, reduction);
-    for (int i = 0; i < CHECK_BITS; i++) begin
-      bit value = 0;
-      for (int k = 0; k < length; k++)
-        value ^= remainder[k] & state[k];
-      next[i] = value;
-      remainder = reduce_remainder(remainder << 1, length, reduction);
-    end
-    return next;
-  endfunction
-
   function automatic bit [31:0] reduce_remainder(bit [31:0] value, int length, bit [30:0] reduction);
     if (value[length])
       value = (value ^ (32'd1 << length)) ^ {1'b0, reduction};
     return value;
+  endfunction
+
+  // row i holds the remainder of x^(L + i): the taps of b(n + L + i) on the last L bits of a word
+  class ed_advance_rows;
+    static bit [30:0] rows [2][CHECK_BITS];
+    static bit built = 0;
+
+    static function void build();
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        int length = pattern_length(pattern[0]);
+        bit [30:0] reduction = reciprocal_polynomial(pattern[0]);
+        bit [31:0] remainder = 32'd1;
+        for (int k = 0; k < length; k++)
+          remainder = reduce_remainder(remainder << 1, length, reduction);
+        for (int i = 0; i < CHECK_BITS; i++) begin
+          rows[pattern][i] = remainder[30:0];
+          remainder = reduce_remainder(remainder << 1, length, reduction);
+        end
+      end
+      built = 1;
+    endfunction
+  endclass
+
+  function automatic pattern_word_t follow_word(bit prbs31, pattern_word_t word);
+    int length = pattern_length(prbs31);
+    bit [30:0] state = 0;
+    pattern_word_t next;
+    if (!ed_advance_rows::built)
+      ed_advance_rows::build();
+    for (int k = 0; k < length; k++)
+      state[k] = word[CHECK_BITS - length + k];
+    for (int i = 0; i < CHECK_BITS; i++)
+      next[i] = ^(ed_advance_rows::rows[prbs31][i] & state);
+    return next;
   endfunction
 
   // levels and coding
@@ -168,7 +180,6 @@ package ed_model_pkg;
   endfunction
 
   class ed_transmitter;
-    bit prbs31;
     int choice;
     bit [1:0] line_level;
     bit constant_mode;
@@ -176,7 +187,6 @@ package ed_model_pkg;
     ed_prbs_generator generator;
 
     function new(bit prbs31, int choice, bit [1:0] start_level, bit [30:0] seed);
-      this.prbs31 = prbs31;
       this.choice = choice;
       line_level = start_level;
       constant_mode = 0;
@@ -255,9 +265,6 @@ package ed_model_pkg;
   } lane_action_t;
 
   class ed_lane_model;
-    int lane;
-    string label;
-
     // configuration
     bit enable;
     bit prbs31;
@@ -269,7 +276,9 @@ package ed_model_pkg;
     // stream position, in symbols of the transmitted stream
     longint origin;
     longint consumed;
-    bit [1:0] gearbox[$];
+    // symbols waiting for a whole check word, symbol k at bits 2k+1:2k
+    bit [383:0] gearbox;
+    int gearbox_symbols;
     bit [1:0] carry;
     int words;
     bit desynced;
@@ -299,7 +308,6 @@ package ed_model_pkg;
     int unlock_count;
     int unlock_errors;
     int unlock_limit;
-    int lock_word;
 
     counter_set_t live;
     int last_trigger;
@@ -311,22 +319,20 @@ package ed_model_pkg;
     counter_set_t snapshot_options[int][$];
     int snapshot_count;
     int window_numbers[$];
+    int window_first[$];
     int window_last[$];
     bit [63:0] transition_bins[64];
     bit [63:0] interval_bins[64];
     lane_event_t events[$];
     lane_action_t actions[$];
 
-    function new(int lane, string label);
-      this.lane = lane;
-      this.label = label;
+    function new();
       num_hypotheses = MODEL_HYPOTHESES;
       reset();
     endfunction
 
-    function ed_lane_model copy(string label);
+    function ed_lane_model copy();
       ed_lane_model result = new this;
-      result.label = label;
       return result;
     endfunction
 
@@ -338,7 +344,8 @@ package ed_model_pkg;
       unlock_threshold = 4096;
       origin = 0;
       consumed = 0;
-      gearbox.delete();
+      gearbox = '0;
+      gearbox_symbols = 0;
       carry = 0;
       words = 0;
       desynced = 0;
@@ -352,12 +359,12 @@ package ed_model_pkg;
       snapshot_options.delete();
       snapshot_count = 0;
       window_numbers.delete();
+      window_first.delete();
       window_last.delete();
       last_trigger = 0;
       clear_histograms();
       events.delete();
       actions.delete();
-      lock_word = -1;
     endfunction
 
     function void clear_histograms();
@@ -463,6 +470,7 @@ package ed_model_pkg;
         return;
       end
       window_numbers.push_back(number);
+      window_first.push_back(first_word);
       window_last.push_back(last_word);
       if (first_word <= words)
         snapshot_options[number].push_back(live);
@@ -473,10 +481,11 @@ package ed_model_pkg;
       while (index < window_numbers.size()) begin
         int number = window_numbers[index];
         int size = snapshot_options[number].size();
-        if (size == 0 || snapshot_options[number][size-1] != live)
+        if ((closing || window_first[index] <= words) && (size == 0 || snapshot_options[number][size-1] != live))
           snapshot_options[number].push_back(live);
         if (closing || window_last[index] <= words) begin
           window_numbers.delete(index);
+          window_first.delete(index);
           window_last.delete(index);
         end
         else
@@ -535,9 +544,8 @@ package ed_model_pkg;
     function void resync(int residual);
       desynced = 0;
       actions.delete();
-      gearbox.delete();
-      for (int k = 0; k < residual; k++)
-        gearbox.push_back(2'd0);
+      gearbox = '0;
+      gearbox_symbols = residual;
       words = 0;
       origin = consumed - residual;
       last_trigger = 0;
@@ -560,7 +568,7 @@ package ed_model_pkg;
         return 0;
       if (lock_threshold != other.lock_threshold || unlock_threshold != other.unlock_threshold)
         return 0;
-      if (gearbox.size() != other.gearbox.size() || actions.size() != other.actions.size())
+      if (gearbox_symbols != other.gearbox_symbols || actions.size() != other.actions.size())
         return 0;
       if (restart_open != other.restart_open || skip_words != other.skip_words || uncount_next != other.uncount_next)
         return 0;
@@ -571,7 +579,7 @@ package ed_model_pkg;
       foreach (snapshot_options[number]) begin
         if (!other.snapshot_options.exists(number) || snapshot_options[number].size() != other.snapshot_options[number].size())
           return 0;
-        foreach (snapshot_options[number][k])
+        for (int k = 0; k < snapshot_options[number].size(); k++)
           if (snapshot_options[number][k] != other.snapshot_options[number][k])
             return 0;
       end
@@ -610,21 +618,22 @@ package ed_model_pkg;
         consumed += LINE_SYMBOLS;
         return;
       end
-      for (int k = 0; k < LINE_SYMBOLS; k++)
-        gearbox.push_back(data[2*k +: 2]);
+      gearbox[2*gearbox_symbols +: 2*LINE_SYMBOLS] = data;
+      gearbox_symbols += LINE_SYMBOLS;
       consumed += LINE_SYMBOLS;
       process_words();
     endfunction
 
     // whole check words in the gearbox; stops at an open restart, which the caller settles
     function void process_words();
-      while (gearbox.size() >= CHECK_SYMBOLS && !desynced && !restart_open) begin
+      while (gearbox_symbols >= CHECK_SYMBOLS && !desynced && !restart_open) begin
         check_word_t levels;
         run_actions();
         if (desynced || restart_open)
           break;
-        for (int j = 0; j < CHECK_SYMBOLS; j++)
-          levels[2*j +: 2] = gearbox.pop_front();
+        levels = gearbox[2*CHECK_SYMBOLS-1:0];
+        gearbox = gearbox >> (2 * CHECK_SYMBOLS);
+        gearbox_symbols -= CHECK_SYMBOLS;
         check_word(levels);
       end
     endfunction
@@ -755,36 +764,45 @@ package ed_model_pkg;
       unlock_errors = 0;
       unlock_limit = unlock_threshold;
       phase = PHASE_IDLE;
-      lock_word = words;
       add_event(KIND_LOCK, locked_choice[5:0], 0, 0);
     endfunction
 
     function void track(check_word_t levels);
+      bit gray = choice[2];
+      bit precode = choice[1];
+      bit lsb_first = choice[0];
       bit [1:0] previous = last_expected;
-      bit [1:0] expected_levels[CHECK_SYMBOLS];
+      check_word_t expected_word;
+      check_word_t difference;
       int symbol_errors = 0;
       int bit_errors = 0;
       int first = -1;
       int last = -1;
       bit [5:0] transition = 0;
       for (int j = 0; j < CHECK_SYMBOLS; j++) begin
-        bit [1:0] coded = pair_to_level(choice, track_word[2*j], track_word[2*j+1]);
-        bit [1:0] level = choice[1] ? coded - previous : coded;
-        bit [1:0] received = levels[2*j +: 2];
-        expected_levels[j] = level;
-        if (received != level) begin
-          bit [1:0] seen_pair = choice[2] ? gray_map(received) : received;
-          bit [1:0] expected_pair = choice[2] ? gray_map(level) : level;
+        bit [1:0] pair = lsb_first ? {track_word[2*j+1], track_word[2*j]} : {track_word[2*j], track_word[2*j+1]};
+        bit [1:0] coded = gray ? {pair[1], pair[1] ^ pair[0]} : pair;
+        bit [1:0] level = precode ? coded - previous : coded;
+        expected_word[2*j +: 2] = level;
+        previous = level;
+      end
+
+      // errored symbols only where the words differ
+      difference = expected_word ^ levels;
+      if (difference != 0)
+        for (int j = 0; j < CHECK_SYMBOLS; j++) begin
+          bit [1:0] level = expected_word[2*j +: 2];
+          bit [1:0] received = levels[2*j +: 2];
+          if (difference[2*j +: 2] == 0)
+            continue;
           symbol_errors++;
-          bit_errors += $countones(seen_pair ^ expected_pair);
+          bit_errors += $countones(gray ? gray_map(received) ^ gray_map(level) : received ^ level);
           if (first < 0) begin
             first = j;
-            transition = {previous, level, received};
+            transition = {j == 0 ? last_expected : expected_word[2*j-1 -: 2], level, received};
           end
           last = j;
         end
-        previous = level;
-      end
 
       if (unlock_errors + bit_errors > unlock_limit) begin
         lose_lock(CAUSE_ERRORS);
@@ -816,7 +834,7 @@ package ed_model_pkg;
         previous_error = symbol_index + last;
       end
       symbol_index += CHECK_SYMBOLS;
-      last_expected = expected_levels[CHECK_SYMBOLS-1];
+      last_expected = expected_word[95:94];
       track_word = follow_word(prbs31, track_word);
     endfunction
 
@@ -833,8 +851,8 @@ package ed_model_pkg;
         ed_prbs_generator generator = new(pattern[0], $urandom(state + trial));
         for (int i = 0; i < CHECK_BITS; i++)
           word[i] = generator.next_bit();
-        next = follow_word(pattern[0], word);
-        if (follow_word_by_reduction(pattern[0], word) != next)
+        next = follow_word_serial(pattern[0], word);
+        if (follow_word(pattern[0], word) != next)
           failures++;
         for (int i = 0; i < CHECK_BITS; i++)
           if (generator.next_bit() != next[i])

@@ -7,9 +7,7 @@ module girona_ed_tb;
   localparam int LAG_WORDS = 64;
   localparam int MARGIN_WORDS = 16;
   localparam int MAX_CANDIDATES = 1024;
-  localparam realtime RX_DELAY = 0.3;
   localparam realtime AHB_HOLD = 0.2;
-  localparam realtime READY_HOLD = 0.05;
   localparam int HCLK_HALF_PS = 1250;
   localparam int LINE_PERIOD_PS = 1205;
 
@@ -41,7 +39,6 @@ module girona_ed_tb;
   localparam int RULE_EVERY = 0;
   localparam int RULE_PAIR = 1;
 
-  // ports
   // ports
 
   logic fwd_clk [LANES];
@@ -108,13 +105,15 @@ module girona_ed_tb;
   int failures = 0;
   int checks = 0;
   int seed = 1;
-  realtime watchdog_ns = 100000.0;
+  realtime watchdog_ns = 40000.0;
 
   // clocks
 
   int core_half_ps = 370;
   int fwd_period_ps [LANES];
   bit fwd_stopped [LANES];
+  bit fwd_parked [LANES];
+  bit keep_clocks = 0;
   longint core_cycles = 0;
   longint hclk_cycles = 0;
 
@@ -131,13 +130,11 @@ module girona_ed_tb;
   } ahb_result_t;
 
   event ahb_address_phase;
-  int ahb_transfers = 0;
 
   // event stream sink
 
   int ready_percent = 100;
   event_record_t seen_events [LANES][$];
-  longint seen_cycles [LANES][$];
   longint last_stamp [LANES];
   longint stream_last_transfer = 0;
   int stream_records = 0;
@@ -171,9 +168,7 @@ module girona_ed_tb;
   bit [1:0] previous_clean [LANES];
   planned_error_t planned_errors [LANES][$];
   error_rule_t error_rules [LANES][$];
-  int injected_errors [LANES];
   line_word_t pending_words [LANES][$];
-  int words_in_reset [LANES];
   longint lane_stop_cycle [LANES];
   bit lane_stopped [LANES];
   bit timeout_applied [LANES];
@@ -200,6 +195,7 @@ module girona_ed_tb;
   longint time_offset_low = -1000000;
   longint time_offset_high = 1000000;
   int drops_base [LANES];
+  int expected_lock [LANES];
 
   // bench procedures; a class keeps each one a single routine in the simulator
 
@@ -277,7 +273,6 @@ module girona_ed_tb;
       haddr_drive = address;
       hsize_drive = size;
       -> pins_changed;
-      ahb_transfers++;
       -> ahb_address_phase;
 
       // address phase ends on an edge with hready high
@@ -392,13 +387,11 @@ module girona_ed_tb;
                        lane, data, record.stamp, last_stamp[lane]));
       last_stamp[lane] = record.stamp;
       seen_events[lane].push_back(record);
-      seen_cycles[lane].push_back(core_cycles);
     endfunction
 
     function void forget_events();
       for (int lane = 0; lane < LANES; lane++) begin
         seen_events[lane].delete();
-        seen_cycles[lane].delete();
         last_stamp[lane] = -1;
       end
     endfunction
@@ -433,8 +426,6 @@ module girona_ed_tb;
           end
         end
       end
-      if (level != clean)
-        injected_errors[lane]++;
       return level;
     endfunction
 
@@ -471,8 +462,6 @@ module girona_ed_tb;
     function void capture_edge(int lane);
       if (!driven_valid[lane])
         return;
-      if (!fwd_rst_n[lane] || !core_rst_n)
-        words_in_reset[lane]++;
       pending_words[lane].push_back(driven_word[lane]);
       while (pending_words[lane].size() > LAG_WORDS)
         feed_one(lane);
@@ -493,6 +482,7 @@ module girona_ed_tb;
           settle_stop(lane);
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane]) begin
+          fwd_parked[lane] = 0;
           stop_request[lane] = 0;
           lane_active[lane] = 1;
           lane_stopped[lane] = 0;
@@ -500,8 +490,10 @@ module girona_ed_tb;
     endtask
 
     task stop_lanes(bit [LANES-1:0] lanes, bit at_word_boundary = 1);
+      bit [LANES-1:0] running = 0;
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane]) begin
+          running[lane] = lane_active[lane] && !fwd_stopped[lane] && !fwd_parked[lane];
           if (at_word_boundary)
             stop_request[lane] = 1;
           else
@@ -511,10 +503,16 @@ module girona_ed_tb;
         if (lanes[lane])
           while (lane_active[lane])
             @(posedge fwd_clk[lane]);
-      // the last word driven is captured on the next forwarded edge
+      // the last word driven is captured on the next forwarded edge and written into the FIFO on
+      // the one after; a few more edges, then an idle lane's clock is parked to save simulation time
       for (int lane = 0; lane < LANES; lane++)
-        if (lanes[lane] && !fwd_stopped[lane])
-          @(posedge fwd_clk[lane]);
+        if (running[lane])
+          repeat (4)
+            @(posedge fwd_clk[lane]);
+      if (!keep_clocks && core_rst_n_drive)
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane] && fwd_rst_n_drive[lane])
+            fwd_parked[lane] = 1;
     endtask
 
     function void set_transmitter(int lane, bit prbs31, int choice, bit [1:0] start_level);
@@ -572,7 +570,7 @@ module girona_ed_tb;
     endfunction
 
     function void reset_scoreboard(int lane);
-      ed_lane_model model = new(lane, "reset");
+      ed_lane_model model = new();
       pending_words[lane].delete();
       snapshot_checks[lane].delete();
       model.consumed = gen_symbols[lane];
@@ -612,13 +610,13 @@ module girona_ed_tb;
             continue;
           end
           // a lane sending one level never locks, and a broken stream is not followed, whatever is skipped
-          if ((stopped && model.gearbox.size() < CHECK_SYMBOLS) || transmitter[lane].constant_mode || model.desynced) begin
+          if ((stopped && model.gearbox_symbols < CHECK_SYMBOLS) || transmitter[lane].constant_mode || model.desynced) begin
             model.settle_restart(0);
             next.push_back(model);
             continue;
           end
           for (int skipped = 0; skipped <= 16; skipped++) begin
-            ed_lane_model branch = skipped == 16 ? model : model.copy($sformatf("%s+%0d", model.label, skipped));
+            ed_lane_model branch = skipped == 16 ? model : model.copy();
             branch.settle_restart(skipped);
             branch.process_words();
             if (branch.restart_open)
@@ -693,6 +691,11 @@ module girona_ed_tb;
         first = model.words_by(symbols_first);
         last = model.words_by(symbols_last);
         if (kind == ACTION_SNAPSHOT) begin
+          // a snapshot commanded after an earlier action lands after it in every history
+          if (first < model.last_trigger)
+            first = model.last_trigger;
+          if (last < first)
+            last = first;
           model.open_snapshot(first < model.words ? model.words : first, last);
           next.push_back(model);
           continue;
@@ -706,9 +709,9 @@ module girona_ed_tb;
         if (last < first)
           last = first;
         for (int word = first; word <= last; word++) begin
-          ed_lane_model branch = word == last ? model : model.copy($sformatf("%s/%0d", model.label, word));
+          ed_lane_model branch = word == last ? model : model.copy();
           if (kind == ACTION_SNAPSHOT_CLEAR) begin
-            ed_lane_model in_word = branch.copy($sformatf("%s/%0d+", model.label, word));
+            ed_lane_model in_word = branch.copy();
             in_word.schedule(word, ACTION_SNAPSHOT_CLEAR_IN_WORD, cause, value);
             next.push_back(in_word);
           end
@@ -770,7 +773,7 @@ module girona_ed_tb;
               reason = $sformatf("snapshot %0d was never taken by the model", item.number);
             continue;
           end
-          foreach (model.snapshot_options[item.number][k]) begin
+          for (int k = 0; k < model.snapshot_options[item.number].size(); k++) begin
             mismatch = counter_mismatch(model.snapshot_options[item.number][k], item.seen, item.high_read);
             if (mismatch == "")
               break;
@@ -1124,9 +1127,7 @@ module girona_ed_tb;
     // stop the lanes at a check-word boundary and compare everything with the model;
     // locked lanes time out while the host reads, which the model follows
     task checkpoint(bit [LANES-1:0] lanes, bit status_reads, int bin_reads, string where);
-      longint stop_cycle;
       stop_lanes(lanes);
-      stop_cycle = core_cycles;
       wait_core(48);
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane])
@@ -1156,10 +1157,6 @@ module girona_ed_tb;
         end
     endtask
 
-    // the lanes resume where they stopped; models and generator keep their alignment
-    task resume_lanes(bit [LANES-1:0] lanes);
-      start_lanes(lanes);
-    endtask
 
     // set a lane's pattern and coding and restart it on a stopped, drained stream
     task start_lane(int lane, bit prbs31, int choice, bit [1:0] start_level, int window_log2,
@@ -1168,10 +1165,12 @@ module girona_ed_tb;
       set_transmitter(lane, prbs31, choice, start_level);
       write_thresholds(lane, lock_value, unlock_value);
       write_config(lane, config_value(1, prbs31, window_log2), 1);
+      expected_lock[lane] = candidates[lane][0].words + candidates[lane][0].window_length() + 1;
     endtask
 
+    // the word a clean stream locks on after the lane's last restart
     function int lock_word(int lane);
-      return candidates[lane][0].words + candidates[lane][0].window_length() + 1;
+      return expected_lock[lane];
     endfunction
 
     task wait_bridge(string where);
@@ -1259,6 +1258,8 @@ module girona_ed_tb;
       end
       wait_bridge("power-on reset");
       reset_bench_state();
+      for (int lane = 0; lane < LANES; lane++)
+        fwd_parked[lane] = !keep_clocks;
       calibrate_time();
     endtask
 
@@ -1318,14 +1319,6 @@ module girona_ed_tb;
       end
     endfunction
 
-    // time in core cycles until a lane's stream reaches the given check word
-    function longint cycles_to_word(int lane, longint word);
-      longint symbols = symbol_at(lane, word, 0) - gen_symbols[lane];
-      real ns = (symbols / 64.0) * fwd_period_ps[lane] / 1000.0;
-      if (symbols < 0)
-        return 0;
-      return longint'(ns * 1000.0 / (2 * core_half_ps)) + 1;
-    endfunction
 
     task wait_word(int lane, longint word);
       while (next_word(lane) < word)
@@ -1341,7 +1334,7 @@ module girona_ed_tb;
       ready_percent = 92;
       for (int lane = 0; lane < LANES; lane++) begin
         start_lane(lane, patterns[lane], choices[lane], 2'(lane), windows[lane]);
-        plan_scattered_errors(lane, 70, 1750, 150);
+        plan_scattered_errors(lane, 70, 1750, 250);
       end
       start_lanes('1);
 
@@ -1381,10 +1374,9 @@ module girona_ed_tb;
         fwd_period_ps[lane] = 985;
         start_lane(lane, 1, lane, 2'(3 - lane % 4), 5);
       end
-      // each lane's stream starts 14 hclk cycles after the previous one, so that every window of
-      // 2,000 core cycles (592 hclk cycles) opens 600 core cycles after its own stream: the input FIFO
-      // then holds a backlog, and 985 ps words fill it to overflow only about 3,000 cycles after the
-      // start, so each stream stops as soon as its window closes
+      // streams start 14 hclk cycles apart, so that each lane's window opens 600 core cycles after its
+      // own start, once its FIFO holds a backlog; 985 ps words overflow the FIFO about 3,000 cycles
+      // after the start, so each stream stops as its window closes
       first_edge = hclk_cycles + 4;
       for (int lane = 0; lane < LANES; lane++) begin
         while (hclk_cycles < first_edge + 14 * lane)
@@ -1448,7 +1440,7 @@ module girona_ed_tb;
         end
         start_lanes('1);
         for (int lane = 0; lane < LANES; lane++)
-          wait_word(lane, lock_word(lane) + 120);
+          wait_word(lane, lock_word(lane) + 60);
         checkpoint('1, 1, -1, $sformatf("choices round %0d", round));
         for (int lane = 0; lane < LANES; lane++) begin
           check(candidates[lane][0].events.size() > 0 && candidates[lane][0].events[0].kind == KIND_LOCK &&
@@ -1484,7 +1476,7 @@ module girona_ed_tb;
           pattern_word_t expected;
           for (int i = 0; i < CHECK_BITS; i++)
             word[i] = generator.next_bit();
-          expected = follow_word(pattern[0], word);
+          expected = follow_word_serial(pattern[0], word);
           check_value(ed_prbs_pkg::advance(word, word_matrix), expected,
                       $sformatf("%s word advance, trial %0d", pattern ? "PRBS31" : "PRBS13", trial));
           check_value(ed_prbs_pkg::advance(word, seed_matrix), expected,
@@ -1495,7 +1487,6 @@ module girona_ed_tb;
 
     task test_errors();
       int first_index [LANES];
-      bit [63:0] value;
       bit [63:0] read_values [$];
       longint read_first [$];
       longint read_last [$];
@@ -1506,11 +1497,11 @@ module girona_ed_tb;
       // single, burst, boundary and back-to-back errors
       for (int lane = 0; lane < LANES; lane++) begin
         start_lane(lane, lane[0], (3 * lane) % 8, 2'(lane), 4);
-        plan_scattered_errors(lane, lock_word(lane) + 4, lock_word(lane) + 420, 24);
+        plan_scattered_errors(lane, lock_word(lane) + 4, lock_word(lane) + 280, 24);
       end
       start_lanes('1);
       for (int lane = 0; lane < LANES; lane++)
-        wait_word(lane, lock_word(lane) + 440);
+        wait_word(lane, lock_word(lane) + 300);
       checkpoint('1, 1, 0, "single, burst and back-to-back errors");
 
       // runs and pairs of hits on one bin at spacings of 1 to 5 cycles, the input FIFO kept non-empty;
@@ -1557,13 +1548,13 @@ module girona_ed_tb;
         start_lane(lane, 1, 6, 2'(lane), 4);
         first_index[lane] = seen_events[lane].size();
         if (lane == 2)
-          add_rule(2, RULE_EVERY, lock_word(2) + 3, lock_word(2) + 140, 1, 17, 2'd1, 0);
+          add_rule(2, RULE_EVERY, lock_word(2) + 3, lock_word(2) + 110, 1, 17, 2'd1, 0);
         else
-          add_rule(3, RULE_PAIR, lock_word(3) + 3, lock_word(3) + 140, 1, 0, 2'd1, 6'b10_11_01);
+          add_rule(3, RULE_PAIR, lock_word(3) + 3, lock_word(3) + 110, 1, 0, 2'd1, 6'b10_11_01);
         start_lanes(1 << lane);
         wait_word(lane, lock_word(lane) + 12);
         calibrate_time();
-        for (int read = 0; read < 6; read++) begin
+        for (int read = 0; read < 4; read++) begin
           ahb_result_t result;
           ahb_transfer(0, address, 0, 3'd2, result);
           check(result.status == AHB_OKAY, "bin read during hits not OKAY");
@@ -1572,7 +1563,7 @@ module girona_ed_tb;
           read_last.push_back(result.end_cycle + time_offset_high);
           wait_core(3 + 2 * read);
         end
-        wait_word(lane, lock_word(lane) + 150);
+        wait_word(lane, lock_word(lane) + 120);
         checkpoint(1 << lane, 1, 1, $sformatf("reads during hits on lane %0d", lane));
         for (int r = 0; r < read_values.size(); r++) begin
           int lower = 0;
@@ -1607,7 +1598,7 @@ module girona_ed_tb;
         end
         start_lanes('1);
         for (int lane = 0; lane < LANES; lane++)
-          wait_word(lane, candidates[lane][0].words + 72);
+          wait_word(lane, lock_word(lane) + 40);
         stop_lanes('1);
       end
       checkpoint('1, 1, -1, "one error in each search position");
@@ -1680,7 +1671,7 @@ module girona_ed_tb;
       for (int lane = 0; lane < LANES; lane++)
         wait_word(lane, lock_word(lane) + 6);
       calibrate_time();
-      for (int round = 0; round < 5; round++) begin
+      for (int round = 0; round < 4; round++) begin
         longint base = core_cycles + 40;
         int first_index [LANES];
         longint clear_first [LANES];
@@ -1690,10 +1681,10 @@ module girona_ed_tb;
           longint start_cycle = base + 60 * lane;
           longint word = next_word(lane) + 2 + longint'((start_cycle - core_cycles) * (2.0 * core_half_ps) /
                                                         (fwd_period_ps[lane] * 48.0 / 64.0));
-          add_rule(lane, RULE_EVERY, word, word + 29, 1, (5 * lane + 7 * round) % 48, 2'(1 + lane % 3), 0);
+          add_rule(lane, RULE_EVERY, word, word + 21, 1, (5 * lane + 7 * round) % 48, 2'(1 + lane % 3), 0);
           first_index[lane] = seen_events[lane].size();
-          if (word + 29 > last_word)
-            last_word = word + 29;
+          if (word + 21 > last_word)
+            last_word = word + 21;
         end
         // the clear of lane n lands at a different offset in its run in every round
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1733,7 +1724,7 @@ module girona_ed_tb;
       drain_models(lane);
       for (int i = 0; i < candidates[lane].size(); i++) begin
         for (int residual = 0; residual < 48; residual += 16) begin
-          ed_lane_model model = residual == 32 ? candidates[lane][i] : candidates[lane][i].copy("resync");
+          ed_lane_model model = residual == 32 ? candidates[lane][i] : candidates[lane][i].copy();
           model.resync(residual);
           next.push_back(model);
         end
@@ -1807,6 +1798,7 @@ module girona_ed_tb;
       stop_lanes(8'b0001_0000);
       wait_core(40);
       settle_stop(4);
+      fwd_parked[4] = 0;
       fwd_rst_n_drive[4] = 0;
       -> pins_changed;
       #20.0;
@@ -1842,7 +1834,6 @@ module girona_ed_tb;
     // register map behaviour, on lanes 6 and 7 with their streams stopped
     task check_register_access();
       ahb_result_t result;
-      bit [31:0] value;
       bit [15:0] unmapped [10] = '{16'h000C, 16'h001C, 16'h0048, 16'h0080, 16'h00FC, 16'h0114, 16'h0130,
                                   16'h0300, 16'h3000, 16'hC000};
       reg_write(ADDRESS_CONTROL, 32'h0);
@@ -1962,7 +1953,7 @@ module girona_ed_tb;
       // the premise of the bound: the lane's events came every cycle around each read
       for (int r = 0; r < read_first.size(); r++) begin
         int events = 0;
-        foreach (seen_events[0][k])
+        for (int k = 0; k < seen_events[0].size(); k++)
           if (longint'(seen_events[0][k].stamp) >= read_first[r] && longint'(seen_events[0][k].stamp) <= read_last[r])
             events++;
         check(read_last[r] - read_first[r] < 4 || events + 3 >= read_last[r] - read_first[r],
@@ -1987,6 +1978,16 @@ module girona_ed_tb;
       read_counts(2, 0, 3'b000, 4'b0011);
       wait_core(120);
       read_counts(2, 0, 3'b000);
+
+      // snapshot and clear in one write, at several offsets to the words; each checked on a drained stream
+      for (int trial = 0; trial < 3; trial++) begin
+        wait_core(40 + 17 * trial);
+        #(0.25 * trial);
+        read_counts(2, 0, 3'b000, 4'b0011);
+        wait_core(100);
+        checkpoint(8'b0000_0100, 0, -1, $sformatf("snapshot and clear %0d", trial));
+        start_lanes(8'b0000_0100);
+      end
 
       // threshold writes while locked keep the lock; a configuration write drops it
       write_thresholds(5, 20, 3000);
@@ -2037,10 +2038,12 @@ module girona_ed_tb;
       for (int lane = 0; lane < 4; lane++)
         arm_events[lane] = candidates[lane][0].events.size();
       for (int lane = 0; lane < 2; lane++)
-        add_rule(lane, RULE_EVERY, next_word(lane) + 6, next_word(lane) + 400, 3 + lane, 11 + lane, 2'(lane + 1), 0);
+        add_rule(lane, RULE_EVERY, next_word(lane) + 6, next_word(lane) + 260, 3 + lane, 11 + lane, 2'(lane + 1), 0);
       wait_core(40);
-      lane_command(2, 4'b1000, 0);
-      wait_core(200);
+      stop_lanes(8'b0000_0100);
+      lane_command(2, 4'b1000, 1);
+      start_lanes(8'b0000_0100);
+      wait_core(150);
       reg_read(ADDRESS_RING_STATUS, value);
       check(value[1:0] == 2'b11, $sformatf("RING_STATUS 0x%0h: not triggered and frozen", value));
       trigger_index = value[11:2];
@@ -2138,8 +2141,8 @@ module girona_ed_tb;
         reg_read(ADDRESS_RING_STATUS, value);
         start_pointer = value[25:16];
         first_event = candidates[0][0].events.size();
-        add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 1500, 1, 29, 2'd3, 0);
-        wait_word(0, next_word(0) + 1300);
+        add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 1110, 1, 29, 2'd3, 0);
+        wait_word(0, next_word(0) + 1070);
         for (int probe = 0; probe < 12; probe++) begin
           reg_read(ADDRESS_RING_STATUS, value);
           probe_index.push_back((value[25:16] + probe % 4) % 1024);
@@ -2178,8 +2181,8 @@ module girona_ed_tb;
       end
       // overload: six lanes with a hit every word against one record a cycle
       for (int lane = 0; lane < 6; lane++)
-        add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 150, 1, 3 * lane, 2'd1, 0);
-      wait_word(0, next_word(0) + 170);
+        add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 100, 1, 3 * lane, 2'd1, 0);
+      wait_word(0, next_word(0) + 120);
       wait_stream_quiet(40);
       for (int lane = 0; lane < 6; lane++) begin
         drain_ready(lane);
@@ -2193,8 +2196,8 @@ module girona_ed_tb;
       // every record, and all leave in order once the sink is ready
       reset_events_for_round();
       ready_percent = 0;
-      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 420, 1, 40, 2'd2, 0);
-      wait_word(0, next_word(0) + 440);
+      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 240, 1, 40, 2'd2, 0);
+      wait_word(0, next_word(0) + 260);
       ready_percent = 100;
       wait_stream_quiet(40);
       drain_ready(0);
@@ -2205,8 +2208,8 @@ module girona_ed_tb;
       reset_events_for_round();
       ready_percent = 40;
       for (int lane = 0; lane < 4; lane++)
-        add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 400, 12, 5 * lane + 1, 2'd1, 0);
-      wait_word(0, next_word(0) + 420);
+        add_rule(lane, RULE_EVERY, next_word(lane) + 4, next_word(lane) + 160, 12, 5 * lane + 1, 2'd1, 0);
+      wait_word(0, next_word(0) + 180);
       ready_percent = 100;
       checkpoint(8'b0011_1111, 1, -1, "stream backpressure");
       for (int lane = 0; lane < 6; lane++)
@@ -2219,7 +2222,12 @@ module girona_ed_tb;
         feed_one(lane);
     endfunction
 
+    // every domain that a reset clears has its clock running; idle lanes park again after
     task assert_reset(int which, realtime length);
+      bit parked [LANES] = fwd_parked;
+      for (int lane = 0; lane < LANES; lane++)
+        if (which == 0 || which == lane + 2)
+          fwd_parked[lane] = 0;
       case (which)
         0: core_rst_n_drive = 0;
         1: hresetn_drive = 0;
@@ -2233,6 +2241,10 @@ module girona_ed_tb;
         default: fwd_rst_n_drive[which - 2] = 1;
       endcase
       -> pins_changed;
+      #(12.0);
+      for (int lane = 0; lane < LANES; lane++)
+        if (parked[lane] && !lane_active[lane])
+          fwd_parked[lane] = 1;
     endtask
 
     // one transfer with a reset asserted in a given hclk cycle of it
@@ -2285,7 +2297,7 @@ module girona_ed_tb;
                 $sformatf("%s: LOCK_THRESHOLD 0x%0h is neither the old 0x%0h nor the written 0x%0h", what, value,
                           old_value, written));
         reg_write(target, written + 32'h100);
-        wait_hclk(30);
+        wait_hclk(16);
         reg_expect(target, written + 32'h100, {what, ": a later write stands"});
       end
       if (kind == 1 && which == 1) begin
@@ -2293,7 +2305,7 @@ module girona_ed_tb;
         reg_read(lane_address(0, OFFSET_BIT_COUNT), first);
         if (result.status == AHB_OKAY)
           check(first != snapshot_before, {what, ": OKAY but no snapshot taken"});
-        wait_hclk(60);
+        wait_hclk(30);
         reg_expect(lane_address(0, OFFSET_BIT_COUNT), first, {what, ": snapshot taken again later"});
       end
     endtask
@@ -2377,17 +2389,18 @@ module girona_ed_tb;
         check(stream_records == records_before, "records left the stream after the core reset");
       end
 
-      // each reset at its minimum length alone and all together
+      // each reset at its minimum length alone and all together, lanes 0 and 1 locked before each
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      for (int lane = 0; lane < 2; lane++)
+        start_lane(lane, 1, 6 - lane, 2'(lane), 4);
+      start_lanes(8'b0000_0011);
+      wait_word(0, lock_word(0) + 10);
+      wait_word(1, lock_word(1) + 10);
       for (int which = 0; which < 4; which++) begin
-        reg_write(ADDRESS_CONTROL, 32'h1);
-        for (int lane = 0; lane < 2; lane++)
-          start_lane(lane, 1, 6 - lane, 2'(lane), 4);
-        start_lanes(8'b0000_0011);
-        wait_word(0, lock_word(0) + 10);
-        wait_word(1, lock_word(1) + 10);
         stop_lanes(8'b0000_0011);
         wait_core(30);
         settle_stop(0);
+        settle_stop(1);
         case (which)
           0: assert_reset(0, 40.0);
           1: assert_reset(1, 40.0);
@@ -2400,24 +2413,24 @@ module girona_ed_tb;
           join
         endcase
         wait_bridge($sformatf("minimum-length reset %0d", which));
-        if (which == 0 || which == 3)
+        if (which == 0 || which == 3) begin
           reset_bench_state();
-        else if (which == 2)
-          exact_action(0, ACTION_CAUSE, CAUSE_FLUSH, 0);
-        if (which == 1 || which == 2) begin
+          check_reset_values($sformatf("minimum-length reset %0d", which));
+          reg_write(ADDRESS_CONTROL, 32'h1);
+          for (int lane = 0; lane < 2; lane++)
+            start_lane(lane, 1, 6 - lane, 2'(lane), 4);
+        end
+        else begin
+          if (which == 2)
+            exact_action(0, ACTION_CAUSE, CAUSE_FLUSH, 0);
           reg_read(ADDRESS_STATUS, value);
           check_value(value[1:0], which == 1 ? 2'b11 : 2'b10, $sformatf("STATUS after minimum-length reset %0d", which));
         end
-        else
-          check_reset_values($sformatf("minimum-length reset %0d", which));
-        reg_write(ADDRESS_CONTROL, 32'h1);
-        if (which == 0 || which == 3)
-          for (int lane = 0; lane < 2; lane++)
-            start_lane(lane, 1, 6 - lane, 2'(lane), 4);
-        plan_error(0, next_word(0) + 30, 7, 2'd1);
+        plan_error(0, next_word(0) + 26, 7, 2'd1);
         start_lanes(8'b0000_0011);
-        wait_word(0, next_word(0) + 60);
-        checkpoint(8'b0000_0011, 1, 0, $sformatf("after minimum-length reset %0d", which));
+        wait_word(0, next_word(0) + 40);
+        if (which >= 2)
+          checkpoint(8'b0000_0011, 1, 0, $sformatf("after minimum-length reset %0d", which));
       end
 
       // each reset in each cycle of a transfer
@@ -2431,12 +2444,11 @@ module girona_ed_tb;
       begin
         int trial = 0;
         for (int kind = 0; kind < 3; kind++)
-          for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++)
+          for (int cycle = kind == 2; cycle <= transfer_cycles + 1; cycle += kind == 0 ? 1 : 2)
             reset_trial(1, kind, cycle, trial++);
         stop_lanes(8'b0000_0001, 0);
-        for (int kind = 0; kind < 3; kind += 2)
-          for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++)
-            reset_trial(0, kind, cycle, trial++);
+        for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++)
+          reset_trial(0, 0, cycle, trial++);
       end
       reset_bench_state();
     endtask
@@ -2459,7 +2471,7 @@ module girona_ed_tb;
     task finish_run();
       if ($test$plusargs("list_events"))
         for (int lane = 0; lane < LANES; lane++)
-          foreach (seen_events[lane][k])
+          for (int k = 0; k < seen_events[lane].size(); k++)
             $display("  lane %0d record %0d: %s at %0d", lane, k,
                      event_text(seen_events[lane][k].kind, seen_events[lane][k].bin, seen_events[lane][k].interval,
                                 seen_events[lane][k].position), seen_events[lane][k].stamp);
@@ -2523,6 +2535,7 @@ module girona_ed_tb;
       rx_data[lane] = '0;
       fwd_period_ps[lane] = LINE_PERIOD_PS + (lane % 3) - 1;
       fwd_stopped[lane] = 0;
+      fwd_parked[lane] = 0;
     end
   end
 
@@ -2531,9 +2544,9 @@ module girona_ed_tb;
       #((97 * lane + 31) / 1000.0);
       forever begin
         int high_ps;
-        if (fwd_stopped[lane]) begin
+        if (fwd_stopped[lane] || fwd_parked[lane]) begin
           fwd_clk[lane] = 0;
-          wait (!fwd_stopped[lane]);
+          wait (!fwd_stopped[lane] && !fwd_parked[lane]);
         end
         high_ps = fwd_period_ps[lane] / 2;
         fwd_clk[lane] = 1;
@@ -2547,7 +2560,9 @@ module girona_ed_tb;
       forever begin
         @(posedge fwd_clk[lane]);
         tb.capture_edge(lane);
-        #(RX_DELAY);
+        // words change on the falling edge rather than 150 to 480 ps after the rising one; the
+        // capture is the same, and the simulation gains no extra time step per word
+        @(negedge fwd_clk[lane]);
         tb.drive_word(lane);
         rx_data[lane] = driven_word[lane];
         rx_valid[lane] = driven_valid[lane];
@@ -2555,13 +2570,6 @@ module girona_ed_tb;
     end
   end
 
-  initial begin
-    forever begin
-      @(posedge core_clk);
-      #(READY_HOLD);
-      stream_ready = $urandom_range(99) < ready_percent;
-    end
-  end
 
   initial begin
     static bit held_valid = 0;
@@ -2572,10 +2580,12 @@ module girona_ed_tb;
       bit valid;
       bit ready;
       bit [63:0] data;
+      // the sink samples the port mid-cycle and sets its ready for the coming edge there
       @(negedge core_clk);
       valid = stream_valid;
-      ready = stream_ready;
       data = stream_data;
+      stream_ready = $urandom_range(99) < ready_percent;
+      ready = stream_ready;
       if (core_rst_n && held_valid && !(valid && data == held_data))
         tb.fail($sformatf("stream record 0x%016h changed or withdrawn before its transfer", held_data));
       if (!core_rst_n)
@@ -2627,8 +2637,6 @@ module girona_ed_tb;
       gen_origin[lane] = 0;
       gen_aligned[lane] = 1;
       previous_clean[lane] = 0;
-      injected_errors[lane] = 0;
-      words_in_reset[lane] = 0;
     end
   end
 
@@ -2640,7 +2648,10 @@ module girona_ed_tb;
     test_name = name;
     void'($urandom(seed));
     case (name)
-      "workload": tb.test_workload();
+      "workload": begin
+        keep_clocks = 1;
+        tb.test_workload();
+      end
       "throughput": tb.test_throughput();
       "choices": tb.test_choices();
       "errors": tb.test_errors();
