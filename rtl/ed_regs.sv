@@ -94,7 +94,7 @@ module ed_regs (
   logic [15:0]  write_data;
   logic         late_valid;
   logic [2:0]   late_lane;
-  logic [2:0]   late_command;
+  logic [1:0]   late_command;
 
   // lane status registers
   always_ff @(posedge clk) begin
@@ -366,11 +366,12 @@ module ed_regs (
   end
 
   // command pulses
-  // LANE_COMMAND gives the snapshot one cycle ahead of the clears and the restart, so that a write of 0x3 reads out
-  // the counts before they are zeroed, whatever order the lane applies two pulses of one cycle in.
+  // LANE_COMMAND gives the snapshot and the counter clear in one cycle: the lane's snapshot takes the counts of that
+  // edge while the clear zeroes them, so a write of 0x3 loses only the word of the clear's cycle. The bank clear and
+  // the restart follow one cycle later.
   always_ff @(posedge clk) begin
     late_lane <= decoded_lane;
-    late_command <= decoded_data[3:1];
+    late_command <= decoded_data[3:2];
   end
 
   always_ff @(posedge clk) begin
@@ -392,6 +393,7 @@ module ed_regs (
       late_valid <= write_now && decoded_lane_set && decoded_offset[3:0] == 4'h3;
       if (write_now && decoded_lane_set && decoded_offset[3:0] == 4'h3) begin
         cmd_snapshot[decoded_lane] <= decoded_data[0];
+        cmd_clear[decoded_lane] <= decoded_data[1];
       end
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_write[lane] && write_offset == 4'h0) begin
@@ -399,9 +401,8 @@ module ed_regs (
         end
       end
       if (late_valid) begin
-        cmd_clear[late_lane] <= late_command[0];
-        bank_clear[late_lane] <= late_command[1];
-        cmd_restart[late_lane] <= late_command[2];
+        bank_clear[late_lane] <= late_command[0];
+        cmd_restart[late_lane] <= late_command[1];
       end
     end
   end
