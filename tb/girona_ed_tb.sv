@@ -2199,6 +2199,8 @@ module girona_ed_tb;
       add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 240, 1, 40, 2'd2, 0);
       wait_word(0, next_word(0) + 260);
       ready_percent = 100;
+      // the last transfer lies long before the sink turns ready, so quiet is counted from here
+      stream_last_transfer = core_cycles;
       wait_stream_quiet(40);
       drain_ready(0);
       observe_events(0, 0);
