@@ -1,0 +1,25 @@
+# Steps that the place-and-route tool does with commands or options of its own. The flow's stage scripts call these
+# procs, so that a change of tool touches only this file.
+
+# clock trees, with skew bounded so that the builder does not spend it on timing
+proc build_clock_tree {} {
+  clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer -max_skew $::clock_max_skew \
+    -apply_ndr none
+}
+
+# mends the router's last markers, and returns how many are left
+proc clean_route {} {
+  finish_route
+}
+
+# setup and hold repair on extracted wires, routed again after each round
+proc repair_routed {} {
+  repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
+
+# the layout with the cells' and blocks' own layouts merged in
+proc write_layout_gds {file} {
+  write_gds -tech $::platform_dir/KLayout/asap7.lyt -cells [concat $::cell_layouts $::macro_layouts] \
+    -allow_empty $::empty_layouts $file
+}
