@@ -44,8 +44,8 @@ $(call stage,$(1),1_synth,tools/synth.tcl designs/$(1).json constraints/$(1)_fun
 endef
 
 # layout stages, each reading the file of the one before
-layout_common = flow/settings.tcl flow/$(1).tcl constraints/$(1)_func.sdc
-lane_views = $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib
+layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(1).tcl constraints/$(1)_func.sdc
+lane_views = $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_FF.lib
 level_inputs = $(layout_common) $(if $(filter girona_ed,$(1)),$(lane_views))
 layout_command = LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
@@ -63,11 +63,20 @@ $(call stage,$(1),3_2_stitch,flow/scan_stitch.tcl $(BUILD)/$(1)/3_1_gpl.odb $(ca
 $(call stage,$(1),3_3_place,flow/place.tcl $(BUILD)/$(1)/3_2_stitch.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def $(BUILD)/$(1)/3_3_place.v,\
   $(call layout_command,$(1),place,3_3_place),$(BUILD)/$(1)/logs/3_3_place.log)
+$(call stage,$(1),4_1_cts,flow/cts.tcl flow/$(1)_clock.tcl $(BUILD)/$(1)/3_3_place.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/4_1_cts.odb,$(call layout_command,$(1),cts,4_1_cts),$(BUILD)/$(1)/logs/4_1_cts.log)
+$(call stage,$(1),5_1_grt,flow/global_route.tcl $(BUILD)/$(1)/4_1_cts.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/5_1_grt.odb,$(call layout_command,$(1),global_route,5_1_grt),$(BUILD)/$(1)/logs/5_1_grt.log)
+$(call stage,$(1),5_2_route,flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/5_2_route.odb,$(call layout_command,$(1),detail_route,5_2_route),$(BUILD)/$(1)/logs/5_2_route.log)
+$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_2_route.odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/6_final.gds),\
+  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef,\
+  $(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
 
 # lane abstract, one corner a session
 abstract_command = CORNER=$(1) LEVEL=ed_lane $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/ed_lane/logs/abstract_$(1).log 2>&1
-abstract_inputs = flow/abstract.tcl $(BUILD)/ed_lane/3_3_place.odb $(call layout_common,ed_lane)
+abstract_inputs = flow/abstract.tcl $(BUILD)/ed_lane/6_final.odb $(BUILD)/ed_lane/6_final.spef $(call layout_common,ed_lane)
 
 $(eval $(call stage,ed_lane,abstract_SS,$(abstract_inputs),\
   $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib,$(call abstract_command,SS),$(BUILD)/ed_lane/logs/abstract_SS.log))
@@ -80,9 +89,10 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
 
 # stage targets by level
-stage_names := synth floorplan scan pdn gpl stitch place
-stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb
-$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7,$(eval \
+stage_names := synth floorplan scan pdn gpl stitch place cts grt route final
+stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb \
+  4_1_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb
+$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval \
   .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
   $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
 
@@ -92,7 +102,10 @@ ed_lane-abstract: $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_TT.li
 # whole flow
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
-place: ed_lane-place ed_lane-abstract girona_ed-place
+place: ed_lane-place girona_ed-place
+
+# both levels to GDS, the lane's views from its routed layout first
+layout: ed_lane-final ed_lane-abstract girona_ed-final
 
 # constraints and taps on each level's placed layout, or on its netlist before there is one
 early:

@@ -1,8 +1,7 @@
 source flow/settings.tcl
 
-set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_3_place"}]
 read_libraries
-read_db $results_dir/$source_stage.odb
+read_db $results_dir/6_final.odb
 
 # set_driving_cell on the clock ports would count the slow library's driver into every arc of each view
 set constraints [open $sdc_file]
@@ -12,9 +11,10 @@ set view_sdc $results_dir/abstract_$corner.sdc
 set output [open $view_sdc w]
 puts $output [join $kept \n]
 close $output
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results_dir/6_final.spef
 
 write_timing_model -library_name ed_lane_$corner -cell_name ed_lane $results_dir/ed_lane_$corner.lib
 

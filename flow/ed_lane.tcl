@@ -25,5 +25,19 @@ set control_east_pins [concat cmd_restart cmd_snapshot cmd_clear [bus_bits cmd_r
 set scan_input_pins [concat scan_clk scan_en test_mode [bus_bits scan_in 3]]
 set scan_output_pins [bus_bits scan_out 3]
 
+# rows above the receive pins that hold the capture flops and their clock
+set capture_band_rows 8
+
 # scan chains by clock root
 set scan_chains {fwd_clk {0} core_clk {1 2}}
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+
+# repair margins; hold inside a lane reads a few ps worse in flat timing than alone
+set setup_margin 10
+set hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 8

@@ -100,6 +100,22 @@ if {$level eq "ed_lane"} {
   place_pin_row $scan_output_pins east [expr {$middle - 1.0}] [expr {$middle + 1.0}] $scan_layer
 
   tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+  # capture band
+  # The capture flops, their port buffers and the capture clock cells keep to the rows just above the receive
+  # pins, and no other cell stands there, so that one short driver serves the whole capture clock.
+  set band_top [expr {$core_margin + $capture_band_rows * $row_height}]
+  set band [odb::dbRegion_create $block capture_band]
+  odb::dbBox_create $band [dbu $core_margin] [dbu $core_margin] [dbu [expr {$die_width - $core_margin}]] [dbu $band_top]
+  $band setRegionType EXCLUSIVE
+  set band_members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_capture.* [$inst getName]]} {
+      $band addInst $inst
+      incr band_members
+    }
+  }
+  puts $report [format "capture band: %d flops in %d rows up to y = %.3f um" $band_members $capture_band_rows $band_top]
 } else {
   set lane_block [$db findMaster $lane_master]
   set lane_width [microns [$lane_block getWidth]]

@@ -10,6 +10,19 @@ estimate_parasitics -placement
 # constant nets alone, so the case is lifted while they run to give the scan enable a buffer tree.
 unset_case_analysis [get_ports $mode_ports]
 buffer_ports
+
+# the receive port buffers join the capture band
+set band [$block findRegion capture_band]
+if {$band ne "NULL"} {
+  foreach bterm [$block getBTerms] {
+    if {![string match rx_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      $band addInst [$iterm getInst]
+    }
+  }
+}
 repair_design
 set_case_analysis 0 [get_ports $mode_ports]
 detailed_placement

@@ -13,13 +13,23 @@ file mkdir $results_dir $reports_dir $logs_dir
 # corners
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set vt_flavours {LVT RVT SLVT}
-set lib_files {}
-foreach flavour $vt_flavours {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib.gz
+
+proc corner_libraries {corner} {
+  set files {}
+  foreach flavour $::vt_flavours {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib.gz
+    }
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
-  lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  if {$::level eq "girona_ed"} {
+    # the memories have one typical view, which serves every corner behind the 10% derate of the constraints
+    lappend files $::platform_dir/lib/NLDM/fakeregfile_64x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
+    lappend files $::lane_dir/ed_lane_${corner}.lib
+  }
+  return $files
 }
+set lib_files [corner_libraries $corner]
 
 # physical views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -30,9 +40,6 @@ foreach tag {L R SL} {
 set macro_lefs {}
 if {$level eq "girona_ed"} {
   lappend macro_lefs $platform_dir/lef/fakeregfile_64x64.lef $platform_dir/lef/fakeram_256x64.lef $lane_dir/ed_lane.lef
-  # the memories have one typical view, which serves every corner behind the 10% derate of the constraints
-  lappend lib_files $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
-  lappend lib_files $lane_dir/ed_lane_${corner}.lib
 }
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${level}_func.sdc"}]
@@ -48,8 +55,31 @@ set sequential_pattern {^(DFF|SDF|DHL|DLL|ICG)}
 set placement_dont_use {*_ASAP7_75t_SL}
 set mode_ports {scan_en test_mode}
 
+source tools/layout_hooks.tcl
+
+# fill, and the layouts that the GDS takes its cells from
+# each flavour's implant wants fill of its own flavour beside it
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+set cell_layouts {}
+foreach tag {L R SL} {
+  lappend cell_layouts $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set macro_layouts {}
+set empty_layouts {^$}
+if {$level eq "girona_ed"} {
+  # the kit's memories are abstracts with no layout
+  set macro_layouts [list $lane_dir/6_final.gds]
+  set empty_layouts {fake.*}
+}
+
 # layers
 set supply_nets {VDD VSS}
+set routing_adjustment 0.25
 set min_routing_layer M2
 set min_clock_layer M4
 if {$level eq "ed_lane"} {
@@ -99,6 +129,24 @@ proc set_layers {} {
 
 proc load_stage {stage} {
   read_libraries
+  read_db $::results_dir/$stage.odb
+  set_up_timing
+  set_layers
+}
+
+# setup at the slow corner and hold at both, from the clock tree on
+set repair_corners {SS FF}
+
+# Port budgets count from the mean clock arrival at the registers once a tree stands, which the constraints read
+# from this flag.
+proc load_stage_corners {stage} {
+  set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
   read_db $::results_dir/$stage.odb
   set_up_timing
   set_layers

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+
+load_stage_corners 5_2_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# hand-off views; the database and DEF are written ahead of extraction, which drops the router's patches
+save_stage 6_final
+write_def $results_dir/6_final.def
+write_verilog $results_dir/6_final.v
+write_sdc $results_dir/6_final.sdc
+
+write_layout_gds $results_dir/6_final.gds
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final.spef
+
+set report $reports_dir/6_final.rpt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns -max >> $report
+report_tns -min >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 1 -format end >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
