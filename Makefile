@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place early bench signoff ci ci-flow check-floorplan pictures clean FORCE
+.PHONY: all synth place layout early bench signoff ci ci-flow check-floorplan check-vt xprop pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -139,6 +139,41 @@ check-floorplan: place
 	  echo "floorplan check passed its bad case"; status=1; \
 	else \
 	  echo "floorplan check rejected its bad case"; \
+	fi; exit $$status
+
+# the project's own checks, on the routed levels unless CHECK_STAGE names another stage
+CHECK_STAGE ?= 6_final
+check_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).$(1))
+
+# four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail
+xprop_check = python3 scripts/xprop_check.py --sim "$(SIM)" --out $(BUILD)/xprop
+
+xprop: $(call check_files,v)
+	@status=0; \
+	$(xprop_check) ed_lane || status=1; \
+	$(xprop_check) girona_ed || status=1; \
+	$(xprop_check) ed_lane --netlist $(BUILD)/ed_lane/$(CHECK_STAGE).v || status=1; \
+	$(xprop_check) girona_ed --netlist $(BUILD)/girona_ed/$(CHECK_STAGE).v \
+	  --lane-netlist $(BUILD)/ed_lane/$(CHECK_STAGE).v || status=1; \
+	$(xprop_check) girona_ed --swap tests/cases/xprop_stream_unreset.sv --expect-unknown stream_valid || status=1; \
+	exit $$status
+
+# SLVT share of each level's layout, and the check's own bad case, which must fail on that share
+check-vt: $(call check_files,def)
+	@status=0; for level in $(LEVELS); do \
+	  VT_LAYOUT=$(BUILD)/$$level/$(CHECK_STAGE).def LEVEL=$$level $(PNR) $(PNR_OPTIONS) scripts/check_vt.tcl \
+	    > $(BUILD)/$$level/logs/check_vt.log 2>&1 \
+	    && echo "$$level: Vt check passed" \
+	    || { echo "$$level: Vt check failed"; grep FAIL $(BUILD)/$$level/logs/check_vt.log; status=1; }; \
+	  grep -E '^  (LVT|RVT|SLVT|all) ' $(BUILD)/$$level/logs/check_vt.log; \
+	done; \
+	log=$(BUILD)/ed_lane/logs/check_vt_bad_case.log; \
+	if LEVEL=ed_lane VT_LAYOUT=tests/cases/vt_too_many_slvt.def $(PNR) $(PNR_OPTIONS) scripts/check_vt.tcl > $$log 2>&1; then \
+	  echo "Vt check passed its bad case"; status=1; \
+	elif grep -q "^FAIL: SLVT is" $$log; then \
+	  echo "Vt check rejected its bad case"; \
+	else \
+	  echo "Vt check could not run its bad case"; tail -n 20 $$log; status=1; \
 	fi; exit $$status
 
 # layout pictures of the placed levels
