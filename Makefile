@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout early bench signoff ci ci-flow check-floorplan check-vt xprop pictures clean FORCE
+.PHONY: all synth place layout early bench signoff ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,7 +69,9 @@ $(call stage,$(1),5_1_grt,flow/global_route.tcl $(BUILD)/$(1)/4_1_cts.odb $(call
   $(BUILD)/$(1)/5_1_grt.odb,$(call layout_command,$(1),global_route,5_1_grt),$(BUILD)/$(1)/logs/5_1_grt.log)
 $(call stage,$(1),5_2_route,flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/5_2_route.odb,$(call layout_command,$(1),detail_route,5_2_route),$(BUILD)/$(1)/logs/5_2_route.log)
-$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_2_route.odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/6_final.gds),\
+$(call stage,$(1),5_3_eco,flow/eco.tcl $(BUILD)/$(1)/5_2_route.odb $(call level_inputs,$(1)),\
+  $(BUILD)/$(1)/5_3_eco.odb,$(call layout_command,$(1),eco,5_3_eco),$(BUILD)/$(1)/logs/5_3_eco.log)
+$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_3_eco.odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/6_final.gds),\
   $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef,\
   $(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
@@ -89,10 +91,10 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
 
 # stage targets by level
-stage_names := synth floorplan scan pdn gpl stitch place cts grt route final
+stage_names := synth floorplan scan pdn gpl stitch place cts grt route eco final
 stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb \
-  4_1_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb
-$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval \
+  4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
+$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
   .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
   $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
 
@@ -174,6 +176,24 @@ check-vt: $(call check_files,def)
 	  echo "Vt check rejected its bad case"; \
 	else \
 	  echo "Vt check could not run its bad case"; tail -n 20 $$log; status=1; \
+	fi; exit $$status
+
+# scan shift through every chain of both levels, then the lane with the faults of its bad case, which must fail
+scan_flush = python3 scripts/scan_flush.py --lane $(BUILD)/ed_lane/$(CHECK_STAGE).v
+lane_stitch = $(BUILD)/ed_lane/reports/3_2_stitch.rpt
+
+scan-flush: $(call check_files,v)
+	@status=0; \
+	$(scan_flush) --stitch-report $(lane_stitch) --work $(BUILD)/ed_lane/scan_flush || status=1; \
+	$(scan_flush) --top $(BUILD)/girona_ed/$(CHECK_STAGE).v --stitch-report $(BUILD)/girona_ed/reports/3_2_stitch.rpt \
+	  --lane-stitch-report $(lane_stitch) --work $(BUILD)/girona_ed/scan_flush || status=1; \
+	$(scan_flush) --stitch-report $(lane_stitch) --faults tests/cases/scan_lane_faults.txt \
+	  --work $(BUILD)/ed_lane/scan_flush_bad_case > $(BUILD)/ed_lane/logs/scan_flush_bad_case.log 2>&1; \
+	bad_case=$$?; cat $(BUILD)/ed_lane/logs/scan_flush_bad_case.log; \
+	if [ $$bad_case -eq 1 ]; then \
+	  echo "scan flush rejected its bad case"; \
+	else \
+	  echo "scan flush did not reject its bad case (status $$bad_case)"; status=1; \
 	fi; exit $$status
 
 # layout pictures of the placed levels
