@@ -20,9 +20,9 @@ detailed_placement
 
 # the port budgets move to the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_modes
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin

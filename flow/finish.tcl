@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-load_stage_corners 5_2_route
+load_stage_corners 5_3_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -20,6 +20,7 @@ write_layout_gds $results_dir/6_final.gds
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
+read_modes
 
 set report $reports_dir/6_final.rpt
 report_design_area > $report

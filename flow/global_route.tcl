@@ -8,6 +8,7 @@ global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
 # repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
+read_modes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

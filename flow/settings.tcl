@@ -134,21 +134,50 @@ proc load_stage {stage} {
   set_layers
 }
 
-# setup at the slow corner and hold at both, from the clock tree on
+# From the clock tree on, both modes are timed at the slow and fast corners together, each pair a scene, so that
+# repair sees the shift mode's hold between trees as well.
 set repair_corners {SS FF}
+set modes {func shift}
+
+# A port delay against another reference register is kept beside the old one, so a mode's port delays are removed
+# before its constraints are read again.
+set modes_read {}
+
+proc read_modes {} {
+  foreach mode $::modes {
+    if {$mode in $::modes_read} {
+      set_mode $mode
+      foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+      }
+    }
+    read_sdc -mode $mode constraints/${::level}_$mode.sdc
+    lappend ::modes_read $mode
+  }
+}
 
 # Port budgets count from the mean clock arrival at the registers once a tree stands, which the constraints read
-# from this flag.
+# from this flag. They are read again once the scenes stand, since the mean arrival is taken in each scene.
 proc load_stage_corners {stage} {
   set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
-  define_corners {*}$::repair_corners
   foreach corner $::repair_corners {
     foreach lib [corner_libraries $corner] {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
     }
   }
   read_db $::results_dir/$stage.odb
-  set_up_timing
+  read_modes
+  foreach mode $::modes {
+    foreach corner $::repair_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  read_modes
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
   set_layers
 }
 
