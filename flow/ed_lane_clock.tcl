@@ -53,6 +53,7 @@ set mux_net [[$mux findITerm Y] getNet]
 
 set capture_pins {}
 set tree_pins {}
+set fifo_clock_cells {}
 foreach iterm [$mux_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -70,12 +71,41 @@ move_loads $capture_pins $capture_net
 [$driver findITerm A] connect $mux_net
 [$driver findITerm Y] connect $capture_net
 
-# the FIFO storage and the forwarded reset synchronizer hang on a tree of their own after the mux
-set tree_root [add_cell BUFx4_ASAP7_75t_SL fwd_tree_root [expr {$clock_x + 4.0}] [microns [$band_box yMax]]]
+# FIFO storage tree
+# The FIFO storage and the rest of the forwarded domain hang on a two-level tree of their own after the mux: one
+# root and a driver for each column of sinks. The sign-off holds the port registers, the capture flops, within 60
+# ps of the clock's mean arrival, which these 1,043 sinks set, so their tree is kept as short as the capture clock.
+set tree_root [add_cell BUFx24_ASAP7_75t_SL fwd_tree_root [expr {$clock_x + 4.0}] [microns [$band_box yMax]]]
 set fwd_tree_net [odb::dbNet_create $block fwd_tree_clock]
-move_loads $tree_pins $fwd_tree_net
 [$tree_root findITerm A] connect $mux_net
 [$tree_root findITerm Y] connect $fwd_tree_net
+
+set by_x [lsort -real -index 0 [lmap iterm $tree_pins {
+  list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm
+}]]
+set column_count 8
+set per_column [expr {int(ceil(double([llength $by_x]) / $column_count))}]
+set column_nets {}
+for {set column 0} {$column < $column_count} {incr column} {
+  set members [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [[[lindex $member 1] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set count [llength $members]
+  set column_driver [add_cell BUFx16f_ASAP7_75t_SL fwd_column_driver_$column \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set column_net [odb::dbNet_create $block fwd_column_clock_$column]
+  move_loads [lmap member $members {lindex $member 1}] $column_net
+  [$column_driver findITerm A] connect $fwd_tree_net
+  [$column_driver findITerm Y] connect $column_net
+  lappend column_nets $column_net
+  lappend fifo_clock_cells $column_driver
+}
+lappend fifo_clock_cells $tree_root
 
 # matched data delay
 # Each receive bit passes like SLVT cells to its capture flop: the port buffer, then delay buffers, so that its
@@ -114,12 +144,14 @@ foreach cell [concat $delay_cells [list [$block findInst u_fwd_clock_mux.u_test_
     $band addInst $cell
   }
 }
-foreach cell $delay_cells {
+foreach cell [concat $delay_cells $fifo_clock_cells] {
   set_dont_touch [$cell getName]
 }
-foreach net [list $buffered_port $mux_net $capture_net] {
+foreach net [concat [list $buffered_port $mux_net $capture_net $fwd_tree_net] $column_nets] {
   set_dont_touch [$net getName]
 }
 
 # the tree builder leaves these nets as they are
-set hand_built_clock_nets [list [$port_net getName] [$buffered_port getName] [$mux_net getName] [$capture_net getName]]
+set hand_built_clock_nets [lmap net [concat [list $port_net $buffered_port $mux_net $capture_net $fwd_tree_net] $column_nets] {
+  $net getName
+}]
