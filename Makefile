@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout early bench signoff ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout early bench signoff flow-checks ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -124,15 +124,33 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-bench || status=1; \
 	done; exit $$status
 
-# whole sign-off, lane first, into the default folders that the top's level check reads
-signoff: place
-	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES)
+# whole sign-off from the routed levels, lane first, into the default folders that the top's level check reads,
+# then the project's own checks
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in check-floorplan check-vt xprop scan-flush; do \
+	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
+	done; exit $$status
 
-# floorplan and scan targets on each placed level, and the check's own bad case, which must fail
-check-floorplan: place
+# the flow's own gate on each routed level: unconstrained endpoints, constraints that match nothing, macros,
+# supplies, unrouted nets, router markers and slack, each failing unless the pending list names it
+flow_checks = placement,macros,grid,routing,constrained,sdc,slack
+
+flow-checks: layout
 	@status=0; for level in $(LEVELS); do \
-	  LEVEL=$$level $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/$$level/logs/check_floorplan.log 2>&1 \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(flow_checks) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff-runs/$$level-flow || status=1; \
+	done; exit $$status
+
+# floorplan and scan targets on each level's placed or routed layout, and the check's own bad case, which must fail
+FLOORPLAN_STAGE ?= 3_3_place
+
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).def)
+	@status=0; for level in $(LEVELS); do \
+	  FLOORPLAN_DEF=$(BUILD)/$$level/$(FLOORPLAN_STAGE).def LEVEL=$$level $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$$level/logs/check_floorplan.log 2>&1 \
 	    && echo "$$level: floorplan check passed" \
 	    || { echo "$$level: floorplan check failed"; grep FAIL $(BUILD)/$$level/logs/check_floorplan.log; status=1; }; \
 	done; \

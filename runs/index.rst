@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one flow run of both levels, from synthesis through placement, at 8 threads. Slack is at SS
-(0.63 V, 100 C) with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics. No run has
-reached global routing yet, so overflow and router DRC counts do not exist; they are marked n/a.
+Each row is one flow run of a level at 8 threads. Runs P1 to P3 stop at placement, with ideal clocks and
+placement parasitics, so overflow and router DRC counts do not exist there (n/a). From R1 on, slack is the
+sign-off's, on its own extraction with propagated clocks: setup at SS (0.63 V, 100 C), hold the worst of both
+modes at SS, TT and FF, with 5% derates and the specification's uncertainties.
 
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 Run   Commit       Level     Stage   WNS (ps)    TNS (ps)   Hold (ps)  Overflow DRC  Area (um2), util.     Record
@@ -13,6 +14,8 @@ P1    4dcd10d      girona_ed place   -582.0      -11,583.5  not read   n/a      
 P2    77cef1b      girona_ed place   -560.7      -9,505.1   not read   n/a      n/a  75,923, 54%           `Top register file reads`_
 P3    5364399      ed_lane   place   +27.8       0          +31.0      n/a      n/a  4,820, 63%            `Lane reseed loop`_
 P3    5364399      girona_ed place   +46.4       0          +34.9      n/a      n/a  75,945, 54%           `Top register file reads`_
+R1    24c5c53      ed_lane   GDS     +24.4       0          -42.9      0        0    4,842, 63%            `First routed lane`_
+R2    b114f30      ed_lane   GDS     +17.1       0          +9.5       0        0    4,870, 64%            `First routed lane`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
@@ -20,6 +23,7 @@ Area is the placed standard-cell and macro area that the placer reports, and uti
 .. _First placement: first_placement.rst
 .. _Top register file reads: top_register_reads.rst
 .. _Lane reseed loop: lane_reseed_loop.rst
+.. _First routed lane: lane_route.rst
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png`` in this folder, drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.
