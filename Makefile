@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout early bench signoff flow-checks ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout handoff early bench signoff flow-checks ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -81,7 +81,7 @@ abstract_command = CORNER=$(1) LEVEL=ed_lane $(PNR) $(PNR_OPTIONS) flow/abstract
 abstract_inputs = flow/abstract.tcl $(BUILD)/ed_lane/6_final.odb $(BUILD)/ed_lane/6_final.spef $(call layout_common,ed_lane)
 
 $(eval $(call stage,ed_lane,abstract_SS,$(abstract_inputs),\
-  $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib,$(call abstract_command,SS),$(BUILD)/ed_lane/logs/abstract_SS.log))
+  $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_pins.txt,$(call abstract_command,SS),$(BUILD)/ed_lane/logs/abstract_SS.log))
 $(eval $(call stage,ed_lane,abstract_TT,$(abstract_inputs),\
   $(BUILD)/ed_lane/ed_lane_TT.lib,$(call abstract_command,TT),$(BUILD)/ed_lane/logs/abstract_TT.log))
 $(eval $(call stage,ed_lane,abstract_FF,$(abstract_inputs),\
@@ -160,6 +160,20 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).
 	else \
 	  echo "floorplan check rejected its bad case"; \
 	fi; exit $$status
+
+# hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and the lane's
+# abstract, pin order and Liberty per corner
+HANDOFF := $(BUILD)/handoff
+
+handoff: layout
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_pins.txt $(BUILD)/ed_lane/ed_lane_SS.lib \
+	  $(BUILD)/ed_lane/ed_lane_TT.lib $(BUILD)/ed_lane/ed_lane_FF.lib $(HANDOFF)/ed_lane/
+	@echo "hand-off views in $(HANDOFF)"
 
 # the project's own checks, on the routed levels unless CHECK_STAGE names another stage
 CHECK_STAGE ?= 6_final

@@ -11,20 +11,27 @@ its structure and budgets in the *Design plan*.
 Deliverables
 ------------
 
-Every view is rebuilt by make from a clean checkout.
+Every view is rebuilt by make from a clean checkout, and ``make handoff``
+gathers them in ``build/handoff``.
 
-======== =========================== ====================================================
-View     Levels                      Contents
-======== =========================== ====================================================
-GDS      ``girona_ed``               the whole layout, with the lanes and macros merged
-LEF      ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions and
-                                     supply pins
-Liberty  ``girona_ed``, ``ed_lane``  timing model, one file per corner
-Netlist  ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
-                                     stitched
-SPEF     ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
-SDC      ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
-======== =========================== ====================================================
+========= =========================== ====================================================
+View      Levels                      Contents
+========= =========================== ====================================================
+GDS       ``girona_ed``, ``ed_lane``  the whole layout, the top with the lanes merged
+DEF       ``girona_ed``, ``ed_lane``  the routed layout
+LEF       ``ed_lane``                 abstract with outline, pins, obstructions and
+                                      supply pins
+Pin order ``ed_lane``                 each pin's edge, layer and position, along each
+                                      edge in order
+Liberty   ``ed_lane``                 timing model, one file per corner, each written
+                                      with that corner alone loaded
+Netlist   ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
+                                      stitched
+SPEF      ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
+SDC       ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
+========= =========================== ====================================================
+
+The block's own LEF abstract and Liberty model are not built yet.
 
 The lane's views serve flat timing of the whole block, in which each of the
 eight placements reads the same lane netlist and parasitics. Figures that
