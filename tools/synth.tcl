@@ -52,7 +52,11 @@ set_false_path -from [get_ports $reset_ports]
 set_dont_touch [get_cells {*u_icg *u_select *u_test_mode_inv}]
 
 # build
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is. Old stages are removed first, so
+# that a stage file this run does not write cannot stay behind as a hint.
+set stages [file rootname $netlist]_stages
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_cell_usage -flat
 write_netlist $netlist

@@ -7,4 +7,4 @@ PNR_OPTIONS = -exit -no_splash
 
 # simulation and equivalence
 SIM = poppy sim
-EQUIV = eqcheck --config
+EQUIV = python3 tools/equiv.py

@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import string
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LIBRARY_DIR = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+MEMORY_LIBRARIES = ("fakeregfile_64x64.lib", "fakeram_256x64.lib")
+LANE = "ed_lane"
+SCAN_OUTPUT = "scan_out"
+TEMPLATE = ROOT / "tools" / "equiv_job.yaml"
+
+# findings that name places rather than hazards
+NAMING_FINDINGS = {"wire", "memory", "module", "file", "box", "warning"}
+
+EXIT_MEANINGS = {
+    0: "equivalent",
+    1: "not equivalent",
+    2: "no answer",
+    3: "netlist refused",
+    4: "job, library or reference refused",
+    5: "could not run",
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+# the slow-corner libraries that synthesis reads, LVT first, and the memories' views at the top
+def libraries(level):
+    files = []
+    for flavour in ("LVT", "RVT", "SLVT"):
+        for group, stamp in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
+            files.append(LIBRARY_DIR / f"asap7sc7p5t_{group}_{flavour}_SS_nldm_{stamp}.lib.gz")
+        files.append(LIBRARY_DIR / f"asap7sc7p5t_SEQ_{flavour}_SS_nldm_220123.lib")
+    if level != LANE:
+        files += [LIBRARY_DIR / name for name in MEMORY_LIBRARIES]
+    for path in files:
+        if not path.is_file():
+            raise CheckError(f"missing library {path}")
+    return files
+
+
+def run_logged(command, cwd, log, timeout):
+    try:
+        process = subprocess.Popen(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+    except OSError as error:
+        raise CheckError(f"cannot start {command[0]}: {error}")
+    try:
+        text, _ = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        text, _ = process.communicate()
+        log.write_text(text)
+        raise CheckError(f"{command[0]} timed out after {timeout:g} s, log {log}")
+    log.write_text(text)
+    return process.returncode, text
+
+
+def write_reference(level, design, library_files, inputs, work, threads):
+    command = ["gatesyn", "ref", "--top", level]
+    for path in library_files:
+        command += ["--lib", str(path)]
+    if level != LANE:
+        command += ["--blackbox", LANE]
+    command += ["-o", str(inputs / "ref.v"), "--findings", str(inputs / "findings.txt"),
+                "--remove-port", SCAN_OUTPUT, "--ignore-assertions", "--threads", str(threads)]
+    command += design["files"]
+    code, _ = run_logged(command, ROOT, work / "ref.log", 600)
+    if code != 0 or not (inputs / "ref.v").is_file():
+        raise CheckError(f"the reference of {level} was not written (exit {code}), log {work / 'ref.log'}")
+
+    kinds = {}
+    for line in (inputs / "findings.txt").read_text().splitlines():
+        kind = line.split(" ", 1)[0]
+        if kind and kind not in NAMING_FINDINGS:
+            kinds[kind] = kinds.get(kind, 0) + 1
+    if "stop" in kinds:
+        raise CheckError(f"the reference of {level} stopped, findings {inputs / 'findings.txt'}")
+    return kinds
+
+
+# The netlist's scan outputs carry the stitched chains, which the RTL ties to 0, so the copy turns the port into a
+# plain wire. Fill, tap and decap cells have no pins in the netlist and no function in the libraries, and go too.
+def copy_netlist(level, netlist, copy, bad_case):
+    text = netlist.read_text()
+    header = re.search(rf"^module\s+{level}\s*\((.*?)\);", text, flags=re.M | re.S)
+    if not header:
+        raise CheckError(f"{netlist} holds no module {level}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if SCAN_OUTPUT not in ports:
+        raise CheckError(f"module {level} of {netlist} has no port {SCAN_OUTPUT}")
+    ports.remove(SCAN_OUTPUT)
+    text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+
+    declaration = re.compile(rf"^(\s*)output(\s+\[\d+:\d+\])?\s+{SCAN_OUTPUT}\s*;", flags=re.M)
+    text, count = declaration.subn(rf"\1wire\2 {SCAN_OUTPUT};", text)
+    if count != 1:
+        raise CheckError(f"{netlist} declares the output {SCAN_OUTPUT} {count} times, not once")
+
+    text, dropped = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+
+    changed = None
+    if bad_case:
+        driver = re.compile(rf"^(\s*)BUFx\w+?_ASAP7_75t_(L|R|SL)(\s+(\S+)\s*\(\s*\.A\([^()]*\)\s*,\s*\.Y\("
+                            rf"{re.escape(bad_case)}\)\s*\)\s*;)", flags=re.M)
+        match = driver.search(text)
+        if not match:
+            raise CheckError(f"no buffer drives the output {bad_case} in {netlist}, so the bad case cannot be made")
+        changed = match.group(4)
+        text = text[:match.start()] + match.expand(r"\1INVx1_ASAP7_75t_\2\3") + text[match.end():]
+
+    source = netlist.relative_to(ROOT) if netlist.is_relative_to(ROOT) else netlist
+    note = f"// Generated by tools/equiv.py from {source}: {SCAN_OUTPUT} made a wire, unconnected cells dropped"
+    if changed:
+        note += f", and the bad case's inverter in place of buffer {changed}"
+    copy.write_text(note + "\n" + text)
+    return dropped, changed
+
+
+def write_job(level, design, library_files, work, threads, budget):
+    clocks = [clock["port"] for clock in design["clocks"]]
+    fields = {
+        "top": level,
+        "libraries": ", ".join(f"'{path}'" for path in library_files),
+        "clocks": ", ".join(clocks),
+        "threads": threads,
+        "budget": budget,
+    }
+    try:
+        body = string.Template(TEMPLATE.read_text()).substitute(fields)
+    except (KeyError, ValueError) as error:
+        raise CheckError(f"{TEMPLATE} has a field that tools/equiv.py does not fill: {error}")
+    lines = body.splitlines()
+    note = f"# Generated by tools/equiv.py from {TEMPLATE.relative_to(ROOT)} for {level}"
+    if lines and lines[0].startswith("#"):
+        lines[0] = note
+    else:
+        lines.insert(0, note)
+    (work / "job.yaml").write_text("\n".join(lines) + "\n")
+    return clocks
+
+
+def read_report(work):
+    path = work / "report.json"
+    if not path.is_file():
+        return {}
+    try:
+        return json.loads(path.read_text())
+    except json.JSONDecodeError:
+        return {}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Proves a level's netlist equal to its RTL.")
+    parser.add_argument("level", choices=(LANE, "girona_ed"))
+    parser.add_argument("--netlist", required=True, help="netlist to prove, the last of the flow")
+    parser.add_argument("--stages", help="synthesis stages (default: 1_synth_stages beside the netlist)")
+    parser.add_argument("--work", help="working folder (default: build/equiv/LEVEL)")
+    parser.add_argument("--bad-case", metavar="PORT",
+                        help="put an inverter in place of the buffer that drives output PORT; the run then passes "
+                             "only if the proof finds the difference")
+    parser.add_argument("--budget", type=int, default=300, help="seconds for the search")
+    args = parser.parse_args()
+
+    level = args.level
+    threads = max(1, min(4, int(os.environ.get("THREADS", "4"))))
+    name = f"{level} bad case" if args.bad_case else level
+    netlist = Path(args.netlist)
+    if not netlist.is_absolute():
+        netlist = ROOT / netlist
+    stages = Path(args.stages) if args.stages else netlist.parent / "1_synth_stages"
+    if not stages.is_absolute():
+        stages = ROOT / stages
+    work = Path(args.work or f"build/equiv/{level}{'_bad_case' if args.bad_case else ''}")
+    if not work.is_absolute():
+        work = ROOT / work
+
+    started = time.monotonic()
+    try:
+        if not netlist.is_file():
+            raise CheckError(f"missing netlist {netlist}")
+        if not (stages / "hints.lec").is_file():
+            raise CheckError(f"no synthesis stages at {stages}; synthesis writes them beside its netlist, so rerun it")
+        design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+        library_files = libraries(level)
+
+        # working folder
+        # The checker refuses a path through a symbolic link, and the build folder is one, so it runs in the
+        # resolved folder, with its inputs one level below.
+        work.mkdir(parents=True, exist_ok=True)
+        work = work.resolve()
+        inputs = work / "in"
+        shutil.rmtree(inputs, ignore_errors=True)
+        for stale in ("report.json", "eqcheck.log", "eqcheck.out", "job.yaml"):
+            (work / stale).unlink(missing_ok=True)
+        inputs.mkdir()
+
+        # inputs
+        findings = write_reference(level, design, library_files, inputs, work, threads)
+        dropped, changed = copy_netlist(level, netlist, inputs / "net.v", args.bad_case)
+        shutil.copytree(stages, inputs / "stages")
+        clocks = write_job(level, design, library_files, work, threads, args.budget)
+        prepared = time.monotonic() - started
+
+        # proof
+        code, text = run_logged(["eqcheck", "--config", "job.yaml"], work, work / "eqcheck.out", args.budget + 300)
+    except CheckError as error:
+        print(f"{name}: equivalence check could not run: {error}")
+        return 1
+
+    report = read_report(work)
+    verdict = report.get("verdict", "no report")
+    seconds = time.monotonic() - started
+    counted = report.get("counted", {})
+    stores = counted.get("stores", ["?", "?"])
+    listed = ", ".join(f"{kind} {count}" for kind, count in sorted(findings.items())) or "none"
+    print(f"{name}: {netlist.relative_to(ROOT) if netlist.is_relative_to(ROOT) else netlist}, "
+          f"clocks {' '.join(clocks)}, {dropped} unconnected cells dropped, reference findings: {listed}")
+    print(f"{name}: exit {code} ({EXIT_MEANINGS.get(code, 'unknown exit')}), verdict {verdict}, "
+          f"registers {stores[0]} in the RTL and {stores[1]} in the netlist, "
+          f"{counted.get('outputs_compared', '?')} outputs and {counted.get('box_pins_compared', '?')} box pins "
+          f"compared, {seconds:.0f} s ({prepared:.0f} s preparing), work {work}")
+
+    if args.bad_case:
+        fault = f"buffer {changed} before {args.bad_case} made an inverter"
+        if code == 1:
+            print(f"{name}: rejected, {fault}: {report.get('why', '')}")
+            return 0
+        if code == 0:
+            print(f"{name}: FAIL: the proof passed a netlist with {fault}")
+        else:
+            print(f"{name}: FAIL: no verdict on the netlist with {fault}")
+            print("\n".join(text.splitlines()[-5:]))
+        return 1
+
+    if code == 0 and verdict == "EQUIVALENT":
+        print(f"{name}: PASS: {report.get('claim', '')}")
+        return 0
+    print(f"{name}: FAIL: {report.get('why', '') or verdict}")
+    print("\n".join(text.splitlines()[-8:]))
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
