@@ -7,10 +7,14 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout handoff early bench signoff flow-checks ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout handoff early bench signoff flow-checks equiv ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# the project's own checks, on the routed levels unless CHECK_STAGE names another stage
+CHECK_STAGE ?= 6_final
+check_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).$(1))
 
 # sources of a level, as its design file lists them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -161,6 +165,15 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).
 	  echo "floorplan check rejected its bad case"; \
 	fi; exit $$status
 
+# equivalence of each level's last netlist to its RTL, and the check's bad case, which must fail
+equiv: $(call check_files,v)
+	@status=0; for level in $(LEVELS); do \
+	  $(EQUIV) $$level --netlist $(BUILD)/$$level/$(CHECK_STAGE).v --work $(BUILD)/equiv/$$level || status=1; \
+	done; \
+	$(EQUIV) ed_lane --netlist $(BUILD)/ed_lane/$(CHECK_STAGE).v --work $(BUILD)/equiv/ed_lane_bad_case \
+	  --bad-case status_locked || status=1; \
+	exit $$status
+
 # hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and the lane's
 # abstract, pin order and Liberty per corner
 HANDOFF := $(BUILD)/handoff
@@ -175,9 +188,6 @@ handoff: layout
 	  $(BUILD)/ed_lane/ed_lane_TT.lib $(BUILD)/ed_lane/ed_lane_FF.lib $(HANDOFF)/ed_lane/
 	@echo "hand-off views in $(HANDOFF)"
 
-# the project's own checks, on the routed levels unless CHECK_STAGE names another stage
-CHECK_STAGE ?= 6_final
-check_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).$(1))
 
 # four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail
 xprop_check = python3 scripts/xprop_check.py --sim "$(SIM)" --out $(BUILD)/xprop
