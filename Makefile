@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout handoff early bench signoff flow-checks equiv ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -134,7 +134,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-vt xprop scan-flush; do \
+	for check in check-floorplan check-vt xprop scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -173,6 +173,43 @@ equiv: $(call check_files,v)
 	$(EQUIV) ed_lane --netlist $(BUILD)/ed_lane/$(CHECK_STAGE).v --work $(BUILD)/equiv/ed_lane_bad_case \
 	  --bad-case status_locked || status=1; \
 	exit $$status
+
+# clock skew of the flat design at each corner, and the check's own bad case, which must fail on lane 3
+skew: girona_ed-final
+	@status=0; for corner in SS FF TT; do \
+	  log=$(BUILD)/girona_ed/logs/clock_skew_$$corner.log; \
+	  CORNER=$$corner LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/clock_skew.tcl > $$log 2>&1 \
+	    && echo "clock skew at $$corner passed" \
+	    || { echo "clock skew at $$corner failed"; grep FAIL $$log; status=1; }; \
+	done; \
+	log=$(BUILD)/girona_ed/logs/clock_skew_bad_case.log; \
+	if SDC_FILE=tests/cases/skew_slow_capture_clock.sdc LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/clock_skew.tcl \
+	    > $$log 2>&1; then \
+	  echo "clock skew passed its bad case"; status=1; \
+	elif grep -q "^FAIL: u_lane_3 forwarded-clock insertion" $$log; then \
+	  echo "clock skew rejected its bad case"; \
+	else \
+	  echo "clock skew failed its bad case for another cause"; tail -n 5 $$log; status=1; \
+	fi; exit $$status
+
+# setup and hold of the flat design in both modes at both corners, and the check's own bad case, which must
+# fail hold in lane 6
+flat-timing: girona_ed-final
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  log=$(BUILD)/girona_ed/logs/flat_timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/flat_timing.tcl > $$log 2>&1 \
+	    && echo "flat timing in $$mode mode at $$corner passed" \
+	    || { echo "flat timing in $$mode mode at $$corner failed"; grep FAIL $$log; status=1; }; \
+	done; done; \
+	log=$(BUILD)/girona_ed/logs/flat_timing_bad_case.log; \
+	if SDC_FILE=tests/cases/flat_late_fifo_clock.sdc LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/flat_timing.tcl \
+	    > $$log 2>&1; then \
+	  echo "flat timing passed its bad case"; status=1; \
+	elif grep -Eq "^fwd_clk_6 +[^ ]+ +-" $$log; then \
+	  echo "flat timing rejected its bad case"; \
+	else \
+	  echo "flat timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
+	fi; exit $$status
 
 # hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and the lane's
 # abstract, pin order and Liberty per corner
