@@ -23,3 +23,8 @@ proc write_layout_gds {file} {
   write_gds -tech $::platform_dir/KLayout/asap7.lyt -cells [concat $::cell_layouts $::macro_layouts] \
     -allow_empty $::empty_layouts $file
 }
+
+# no repair against crosstalk, which no limit of this design asks for; the setting is kept in the database
+proc quiet_repairs {} {
+  set_signoff_parts -noise_cures 0
+}
