@@ -117,6 +117,9 @@ if {$level eq "ed_lane"} {
   }
   puts $report [format "capture band: %d flops in %d rows up to y = %.3f um" $band_members $capture_band_rows $band_top]
 } else {
+  # At the top, repair would buffer some 8,900 nets against crosstalk, which no limit asks for.
+  quiet_repairs
+
   set lane_block [$db findMaster $lane_master]
   set lane_width [microns [$lane_block getWidth]]
   set lane_height [microns [$lane_block getHeight]]
@@ -160,6 +163,8 @@ if {$level eq "ed_lane"} {
   }
 
   # bank memories stacked above the west part of each lane, pins facing east
+  # place_macro puts each memory's pins on the routing tracks, which the router needs to reach them. The upper
+  # memory of each column otherwise stands 0.016 um off the M4 grid and its pins get no access point.
   set memory_y [expr {$lane_top + $macro_gap}]
   set regfile_height [microns [[$db findMaster fakeregfile_64x64] getHeight]]
   foreach inst [get_cells -filter "ref_name == fakeregfile_64x64" *] {
@@ -167,8 +172,8 @@ if {$level eq "ed_lane"} {
     regexp {u_bank_([0-9]+)} $name -> lane
     set step [lsearch $bank_memories [lindex [regexp -inline {(transition|interval)_ram} $name] 0]]
     set y [expr {$memory_y + $step * ($regfile_height + $macro_gap)}]
-    place_inst -name $name -location [list [dict get $lane_x $lane] $y] -orientation $bank_orientation -status FIRM
-    puts $report [format "%-40s %s at %.3f %.3f" $name $bank_orientation [dict get $lane_x $lane] $y]
+    place_macro -macro_name $name -location [list [dict get $lane_x $lane] $y] -orientation $bank_orientation
+    puts $report [format "%-40s %s at %.3f %.3f" $name $bank_orientation {*}[lmap value [[$block findInst $name] getLocation] {microns $value}]]
   }
 
   # ring memories in two columns between the bank columns of its lanes, pins towards the ring logic between them
@@ -180,8 +185,8 @@ if {$level eq "ed_lane"} {
       set inst [get_cells -filter "ref_name == fakeram_256x64" *$ram*]
       set name [get_full_name $inst]
       set y [expr {$memory_y + $step * ($ram_height + $macro_gap)}]
-      place_inst -name $name -location [list [snap $x 0.054] $y] -orientation $orientation -status FIRM
-      puts $report [format "%-40s %s at %.3f %.3f" $name $orientation [snap $x 0.054] $y]
+      place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orientation
+      puts $report [format "%-40s %s at %.3f %.3f" $name $orientation {*}[lmap value [[$block findInst $name] getLocation] {microns $value}]]
     }
   }
 

@@ -33,3 +33,24 @@ set test_ports [concat scan_clk scan_en test_mode [bus_bits scan_in 30] [bus_bit
 
 # scan chains by clock root; chains 0 to 23 run inside the lanes
 set scan_chains {core_clk {24 25 26 27 28} hclk {29}}
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+
+# core_clk trunk, from the pin to the centre and in equal branches to the lane pins
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_segment 100.0
+set trunk_branch_rise 0.81
+set trunk_feed_clearance 5.4
+set trunk_widths {M4:M5 0.12 M6:M7 0.16}
+set trunk_spacing {M4:M7 0.072}
+# tree levels by which the memories' leaves move up, a lead of 17 to 45 ps over their banks' registers at FF
+set memory_clock_lead 2
+
+# repair margins
+set setup_margin 10
+set hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 8
