@@ -6,7 +6,9 @@ worked concrete cases through the plan step by step and recomputed its
 budgets, running no flow, and each finding was shown by a failing case.
 DR-1 to DR-16 come from the review of the plan, and DR-17 to DR-19 from a
 second review of the same kind that also had the *Interface
-specification*.
+specification*. DR-20 was found by the flat timing of the first routed
+block and changes the plan's clocking, so it is listed here with the same
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +207,14 @@ specification*.
      - *Interface specification*, section Block ports, *Integration
        notes*, section Port timing, and the top port paths after the clock
        tree (planned).
+   * - DR-20
+     - In shift mode the lanes took scan_clk on their own west pins, a net
+       that the flow buffered as data with a chain of about 30 BUFx2 cells,
+       while the top's registers shifted through the trunk. Flat timing of
+       the routed block in shift mode missed hold by 1,040 ps at SS on 1,944
+       paths between top and lanes. Unbuffered, that net would still leave
+       lanes and top some 300 ps apart.
+     - serious
+     - The lanes take the output of the top's core clock mux on both clock
+       pins, and the trunk starts at that mux under the core_clk pin.
+     - ``make flat-timing`` in shift mode at SS and FF.

@@ -283,8 +283,10 @@ the constraints declare no clock groups.
 Each domain's clock passes an ``ed_clock_mux``, which selects scan_clk when
 test_mode is 1. The kit has no clock mux, so the wrapper is an AO22. The lane
 has two muxes (fwd_clk and core_clk), and the top two of its own (core_clk
-for its own registers, and hclk). The lanes receive the top's core_clk ahead
-of its mux.
+for its own registers, and hclk). The lanes take the output of the top's
+core clock mux on both their core_clk and scan_clk pins, so that in shift
+mode every core and forwarded register of a lane shifts on the same trunk as
+the top's own registers.
 
 ===== ======================= ======================= ====================
 Mode  Case analysis           Clocks                  Constraints
@@ -467,11 +469,12 @@ core_clk trunk
 ~~~~~~~~~~~~~~
 
 The core_clk root is the block pin on the north edge beside the keep-out,
-where the PLL's output arrives. The trunk is built by hand, on double-width
-upper-layer wires with SLVT repeaters, from the pin to the centre of the
-block, and from there in equal branches west and east. The branches tap
-each lane's core_clk pin, at the centre of the lane's north edge, and each
-bank. In the starting outline the lane pins lie 43, 129, 215 and 301 µm from
+where the PLL's output arrives, and the top's core clock mux stands right
+under it. The trunk is built by hand, on wide upper-layer wires with SLVT
+repeaters, from the mux to the centre of the block, and from there in equal
+branches west and east. The branches tap each lane's core_clk pin, at the
+centre of the lane's north edge, and its scan_clk pin, and the top's own
+tree starts at the centre. In the starting outline the lane pins lie 43, 129, 215 and 301 µm from
 the centre on either side, so mirrored lanes see the same wire. From the pin
 to lane 0 is about 650 µm of wire, and a trunk across the block costs about
 250 to 300 ps at SS.

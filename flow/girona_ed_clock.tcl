@@ -70,26 +70,42 @@ set trunk_nets {}
 set receive_cells {}
 set receive_nets {}
 
-# lane pins and the top's scan clock mux on the port net
+# the scan clock mux's output feeds both clock pins of every lane and the top's own registers
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
+set mux [$block findInst u_core_clock_mux.u_select]
+set mux_inverter [$block findInst u_core_clock_mux.u_test_mode_inv]
+set clock_net [[$mux findITerm Y] getNet]
 set lane_pins [dict create]
-foreach iterm [$port_net getITerms] {
+set top_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
   if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
     regexp {u_lane_([0-9]+)$} [[$iterm getInst] getName] -> lane
-    dict set lane_pins $lane $iterm
+    dict lappend lane_pins $lane $iterm
+  } else {
+    lappend top_loads $iterm
   }
 }
 if {[dict size $lane_pins] != $lane_count} {
-  error "core_clk reaches [dict size $lane_pins] lane pins, the block has $lane_count lanes"
+  error "the core clock reaches [dict size $lane_pins] lanes, the block has $lane_count"
 }
-set mux [$block findInst u_core_clock_mux.u_select]
-set mux_inverter [$block findInst u_core_clock_mux.u_test_mode_inv]
+dict for {lane pins} $lane_pins {
+  if {[lsort [lmap pin $pins {[$pin getMTerm] getName}]] ne {core_clk scan_clk}} {
+    error "lane $lane takes the core clock on [lmap pin $pins {[$pin getMTerm] getName}], not on core_clk and scan_clk"
+  }
+}
 
 set pin_x {}
 foreach lane [lsort -integer [dict keys $lane_pins]] {
-  lassign [pin_centre [dict get $lane_pins $lane]] x lane_top
-  lappend pin_x $x
+  foreach pin [dict get $lane_pins $lane] {
+    if {[[$pin getMTerm] getName] eq "core_clk"} {
+      lassign [pin_centre $pin] x lane_top
+      lappend pin_x $x
+    }
+  }
 }
 set centre_x [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
 set branch_y [expr {$lane_top + $trunk_branch_rise}]
@@ -103,11 +119,15 @@ foreach inst [$block getInsts] {
 }
 set feed_y [expr {$memory_top + $trunk_feed_clearance}]
 
-# root and feed from the pin to the centre
+# mux, root and feed from the pin to the centre
 set port_x [lindex [pin_centre $clock_port] 0]
 set die_top [microns [[$block getDieArea] yMax]]
 set root_y [expr {$die_top - $core_margin - 1.0}]
-set feed_net [add_driver $trunk_buffer trunk_root $port_x $root_y $port_net]
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+place_at $mux [expr {$port_x - 2.0}] $root_y
+place_at $mux_inverter [expr {$port_x - 4.0}] $root_y
+set_dont_touch [$mux getName]
+set feed_net [add_driver $trunk_buffer trunk_root $port_x $root_y $clock_net]
 set corners [list $port_x $root_y $port_x $feed_y $centre_x $feed_y $centre_x $branch_y]
 set stage 0
 foreach {x y} [points_along $corners $trunk_segment] {
@@ -122,7 +142,7 @@ proc branch {lanes input_net name} {
   set half [expr {[llength $lanes] / 2}]
   foreach part [list [lrange $lanes 0 $half-1] [lrange $lanes $half end]] side {west east} {
     if {[llength $part] == 1} {
-      move_loads [list [dict get $::lane_pins [lindex $part 0]]] $net
+      move_loads [dict get $::lane_pins [lindex $part 0]] $net
     } else {
       branch $part $net ${name}_$side
     }
@@ -132,15 +152,14 @@ proc branch {lanes input_net name} {
 set centre_net [branch [lsort -integer [dict keys $lane_pins]] $feed_net trunk_centre]
 
 # top registers
-# The top's own registers hang on the builder's tree below the scan clock mux, which takes its clock at the
-# centre. The builder reads the lanes' insertion from their timing views and balances these registers to the
-# lanes' registers.
-$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
-place_at $mux [expr {$centre_x + 2.0}] $branch_y
-place_at $mux_inverter [expr {$centre_x + 4.0}] $branch_y
-[$mux findITerm A1] disconnect
-[$mux findITerm A1] connect $centre_net
-set_dont_touch [$mux getName]
+# The top's own registers hang on the builder's tree below a root at the centre. The builder reads the lanes'
+# insertion from their timing views and balances these registers to the lanes' registers.
+set top_root [add_cell $trunk_buffer top_clock_root [expr {$centre_x + 2.0}] $branch_y]
+set top_net [odb::dbNet_create $block top_core_clock]
+[$top_root findITerm A] connect $centre_net
+[$top_root findITerm Y] connect $top_net
+move_loads $top_loads $top_net
+set_dont_touch [$top_root getName]
 
 # receive clocks
 # Each fwd_clk port gets a port buffer of the same cell as its lane's data bits, in the same strip, so that the
@@ -227,7 +246,7 @@ foreach net $trunk_nets {
 foreach cell [concat $trunk_cells $receive_cells] {
   set_dont_touch [$cell getName]
 }
-set hand_built_clock_nets [lmap net [concat [list $port_net] $trunk_nets $receive_nets] {$net getName}]
+set hand_built_clock_nets [lmap net [concat [list $port_net $clock_net] $trunk_nets $receive_nets] {$net getName}]
 foreach net $hand_built_clock_nets {
   set_dont_touch $net
 }
