@@ -122,10 +122,12 @@ early:
 	  $(SIGNOFF) run signoff/$$level.toml --early $$database -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-early || status=1; \
 	done; exit $$status
 
-# design file and bench on the RTL
+# design file, bench, coverage and mutants on the RTL
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench:
 	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-bench || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-bench || status=1; \
 	done; exit $$status
 
 # whole sign-off from the routed levels, lane first, into the default folders that the top's level check reads,
@@ -282,9 +284,13 @@ pictures: place
 	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
 
-ci-flow: place
+# the flow at full size through routing on both levels, the placed levels' floorplan check and early sign-off,
+# the routed levels' layout and timing gates, and equivalence of the last netlists
+ci-flow: layout
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory flow-checks
+	@$(MAKE) --no-print-directory equiv
 
 ci:
 	@$(MAKE) --no-print-directory bench
