@@ -277,10 +277,13 @@ scan-flush: $(call check_files,v)
 	  echo "scan flush did not reject its bad case (status $$bad_case)"; status=1; \
 	fi; exit $$status
 
-# layout pictures of the placed levels
-pictures: place
+# layout pictures of the routed levels, or of the stage that PICTURE_STAGE names
+PICTURE_STAGE ?= 6_final
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	@for level in $(LEVELS); do \
-	  QT_QPA_PLATFORM=offscreen LEVEL=$$level openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 \
+	  PICTURE_DEF=$(BUILD)/$$level/$(PICTURE_STAGE).def QT_QPA_PLATFORM=offscreen LEVEL=$$level openroad -no_splash -exit \
+	    flow/picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 \
 	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
 
