@@ -303,7 +303,19 @@ set gates 0
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set rising($pin) 1
 }
+# Both clock pins of each lane carry the core clock, and all_registers follows the clock network past the
+# constant that test_mode puts on the forwarded clock mux, where timing stops. Registers that a forwarded clock
+# reaches are therefore left out of core_clk here.
+set forwarded_clocks [get_clocks -quiet fwd_clk*]
+if {[llength $forwarded_clocks] > 0} {
+  foreach pin [all_registers -clock $forwarded_clocks -edge_triggered -clock_pins] {
+    set forwarded($pin) 1
+  }
+}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[info exists forwarded($pin)]} {
+    continue
+  }
   if {![info exists rising($pin)]} {
     incr falling
     continue
