@@ -194,14 +194,15 @@ package ed_model_pkg;
       generator = new(prbs31, seed);
     endfunction
 
-    function bit [1:0] next_level();
+    // flip inverts pattern bits b(2j) (bit 0) and b(2j+1) (bit 1) before coding
+    function bit [1:0] next_level(bit [1:0] flip = 0);
       bit first;
       bit second;
       bit [1:0] coded;
       if (constant_mode)
         return constant_level;
-      first = generator.next_bit();
-      second = generator.next_bit();
+      first = generator.next_bit() ^ flip[0];
+      second = generator.next_bit() ^ flip[1];
       coded = pair_to_level(choice, first, second);
       if (choice[1])
         line_level = coded - line_level;
@@ -293,6 +294,8 @@ package ed_model_pkg;
     int window_count;
     int handover_count;
     int winner;
+    int missed_handovers;
+    int searches_without_winner;
     pattern_word_t expected[MODEL_HYPOTHESES];
     int unit_errors[MODEL_HYPOTHESES];
     int choice_errors[NUM_CHOICES];
@@ -354,6 +357,8 @@ package ed_model_pkg;
       locked = 0;
       choice = 0;
       phase = PHASE_IDLE;
+      missed_handovers = 0;
+      searches_without_winner = 0;
       live = '0;
       uncount_next = 0;
       snapshot_options.delete();
@@ -714,8 +719,10 @@ package ed_model_pkg;
         end
         PHASE_HANDOVER: begin
           handover_count++;
-          if (handover_count == window)
+          if (handover_count == window) begin
+            missed_handovers++;
             begin_round_zero();
+          end
         end
         default: ;
       endcase
@@ -740,6 +747,7 @@ package ed_model_pkg;
         if (choice_errors[c] < lock_threshold && (winner < 0 || choice_errors[c] < choice_errors[winner]))
           winner = c;
       if (winner < 0) begin
+        searches_without_winner++;
         begin_round_zero();
         return;
       end

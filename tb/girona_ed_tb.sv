@@ -129,6 +129,12 @@ module girona_ed_tb;
     longint end_hclk;
   } ahb_result_t;
 
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+  } ahb_step_t;
+
   event ahb_address_phase;
 
   // event stream sink
@@ -167,6 +173,7 @@ module girona_ed_tb;
   bit gen_aligned [LANES];
   bit [1:0] previous_clean [LANES];
   planned_error_t planned_errors [LANES][$];
+  planned_error_t planned_flips [LANES][$];
   error_rule_t error_rules [LANES][$];
   line_word_t pending_words [LANES][$];
   longint lane_stop_cycle [LANES];
@@ -336,6 +343,70 @@ module girona_ed_tb;
       result.end_hclk = hclk_cycles;
     endtask
 
+    // back-to-back transfers, each address phase on the bus during the data phase before it
+    task ahb_pipelined(ahb_step_t steps [$], output ahb_result_t results [$]);
+      int accepted = 0;
+      int completed = 0;
+      int waits = 0;
+      results.delete();
+      if (steps.size() == 0)
+        return;
+      @(posedge hclk);
+      #(AHB_HOLD);
+      hsel_drive = 1;
+      htrans_drive = 2'b10;
+      hwrite_drive = steps[0].write;
+      haddr_drive = steps[0].address;
+      hsize_drive = 3'd2;
+      -> pins_changed;
+      while (completed < steps.size()) begin
+        bit ready;
+        bit response;
+        bit [31:0] data;
+        @(negedge hclk);
+        ready = hreadyout;
+        response = hresp;
+        data = hrdata;
+        @(posedge hclk);
+        if (!ready) begin
+          waits++;
+          if (waits > 400 * steps.size()) begin
+            fail("pipelined transfers never completed");
+            ahb_idle();
+            return;
+          end
+          continue;
+        end
+        if (accepted > completed) begin
+          ahb_result_t result;
+          result.data = data;
+          result.status = response ? AHB_ERROR : AHB_OKAY;
+          result.wait_states = 0;
+          result.start_cycle = 0;
+          result.end_cycle = core_cycles;
+          result.start_hclk = 0;
+          result.end_hclk = hclk_cycles;
+          results.push_back(result);
+          completed++;
+        end
+        if (accepted < steps.size())
+          accepted++;
+        #(AHB_HOLD);
+        if (accepted < steps.size()) begin
+          hsel_drive = 1;
+          htrans_drive = 2'b10;
+          hwrite_drive = steps[accepted].write;
+          haddr_drive = steps[accepted].address;
+          hsize_drive = 3'd2;
+        end
+        else
+          ahb_idle();
+        if (accepted > completed)
+          hwdata_drive = steps[accepted-1].write ? steps[accepted-1].data : $urandom;
+        -> pins_changed;
+      end
+    endtask
+
     task reg_write(bit [15:0] address, bit [31:0] value);
       ahb_result_t result;
       ahb_transfer(1, address, value, 3'd2, result);
@@ -429,10 +500,21 @@ module girona_ed_tb;
       return level;
     endfunction
 
+    function bit [1:0] flip_at(int lane, longint index);
+      bit [1:0] flip = 0;
+      while (planned_flips[lane].size() > 0 && planned_flips[lane][0].index < index)
+        void'(planned_flips[lane].pop_front());
+      if (planned_flips[lane].size() > 0 && planned_flips[lane][0].index == index) begin
+        flip = planned_flips[lane][0].delta;
+        void'(planned_flips[lane].pop_front());
+      end
+      return flip;
+    endfunction
+
     function line_word_t build_word(int lane);
       line_word_t word;
       for (int k = 0; k < LINE_SYMBOLS; k++) begin
-        bit [1:0] clean = transmitter[lane].next_level();
+        bit [1:0] clean = transmitter[lane].next_level(flip_at(lane, gen_symbols[lane]));
         word[2*k +: 2] = inject(lane, gen_symbols[lane], clean);
         previous_clean[lane] = clean;
         gen_symbols[lane]++;
@@ -559,8 +641,21 @@ module girona_ed_tb;
       error_rules[lane].push_back(rule);
     endfunction
 
+    // pattern bits inverted at the transmitter, before coding and precoding, so that the matching
+    // hypothesis decodes exactly these bit errors
+    function void plan_flip(int lane, longint word, int position, bit [1:0] flip);
+      planned_error_t item;
+      int place = planned_flips[lane].size();
+      item.index = symbol_at(lane, word, position);
+      item.delta = flip;
+      while (place > 0 && planned_flips[lane][place-1].index > item.index)
+        place--;
+      planned_flips[lane].insert(place, item);
+    endfunction
+
     function void clear_plans(int lane);
       planned_errors[lane].delete();
+      planned_flips[lane].delete();
       error_rules[lane].delete();
     endfunction
 
@@ -1450,6 +1545,54 @@ module girona_ed_tb;
         end
         reset_events_for_round();
       end
+
+      // a winner whose stream has an error in every word of the hand-over window gets no hand-over
+      // word; the search starts again at round 0 and locks once the stream is clean
+      for (int lane = 0; lane < LANES; lane++) begin
+        start_lane(lane, lane[1], (5 * lane + 3) % 8, 2'(lane), 4, 200, 4096);
+        add_rule(lane, RULE_EVERY, lock_word(lane), lock_word(lane) + 19, 1, 3 + lane, 2'(1 + lane % 3), 0);
+      end
+      start_lanes('1);
+      for (int lane = 0; lane < LANES; lane++)
+        wait_word(lane, lock_word(lane) + 80);
+      checkpoint('1, 1, -1, "no hand-over word");
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(candidates[lane][0].missed_handovers == 1 && candidates[lane][0].events.size() > 0 &&
+              candidates[lane][0].events[0].kind == KIND_LOCK,
+              $sformatf("lane %0d: the model did not lock after one missed hand-over", lane));
+        clear_plans(lane);
+      end
+      reset_events_for_round();
+
+      // lock decisions at the threshold, from pattern bits inverted in the first search's window: each
+      // of the 96 bits once, a count that is not below a threshold of 96; then five in one word, which
+      // reseed the unit from a wrong pattern state, so that the errors after it reach a threshold of 6
+      for (int round = 0; round < 3; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          longint window_start;
+          start_lane(lane, lane[0], (lane + 2 - round % 2) % 8, 2'(lane + round), round == 0 ? 5 : 4,
+                     round == 0 ? 96 : 6, 4096);
+          window_start = candidates[lane][0].words + 1;
+          if (round == 0)
+            for (int bit_index = 0; bit_index < 32; bit_index++)
+              for (int third = 0; third < 3; third++)
+                plan_flip(lane, window_start + bit_index, (bit_index + 32 * third) / 2, 2'(1 << (bit_index % 2)));
+          else begin
+            plan_flip(lane, window_start + 5, 6, 2'b01);
+            plan_flip(lane, window_start + 5, 7, 2'b01);
+            plan_flip(lane, window_start + 5, 10, 2'b11);
+            plan_flip(lane, window_start + 5, 47, 2'b01);
+          end
+        end
+        start_lanes('1);
+        for (int lane = 0; lane < LANES; lane++)
+          wait_word(lane, lock_word(lane) + (round == 0 ? 80 : 50));
+        checkpoint('1, round == 2, -1, $sformatf("window counts at the lock threshold, round %0d", round));
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        check(candidates[lane][0].searches_without_winner == 3,
+              $sformatf("lane %0d: the model found a winner in a window at the threshold", lane));
+      reset_events_for_round();
       note($sformatf("%0d choice checks failed", failures - failures_before));
     endtask
 
@@ -1486,6 +1629,8 @@ module girona_ed_tb;
     endtask
 
     task test_errors();
+      int spacing_lanes [3] = '{0, 1, 4};
+      int read_lanes [3] = '{2, 3, 6};
       int first_index [LANES];
       bit [63:0] read_values [$];
       longint read_first [$];
@@ -1498,6 +1643,11 @@ module girona_ed_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         start_lane(lane, lane[0], (3 * lane) % 8, 2'(lane), 4);
         plan_scattered_errors(lane, lock_word(lane) + 4, lock_word(lane) + 280, 24);
+        // three words with every symbol in error, one for each level step, so that both bits of every
+        // symbol differ in one of them whatever the coding
+        for (int step = 1; step <= 3; step++)
+          for (int position = 0; position < CHECK_SYMBOLS; position++)
+            plan_error(lane, lock_word(lane) + 280 + 4 * step, position, 2'(step));
       end
       start_lanes('1);
       for (int lane = 0; lane < LANES; lane++)
@@ -1506,7 +1656,8 @@ module girona_ed_tb;
 
       // runs and pairs of hits on one bin at spacings of 1 to 5 cycles, the input FIFO kept non-empty;
       // one lane at a time, since two lanes with a hit every cycle overrun the ring
-      for (int lane = 0; lane < 2; lane++) begin
+      foreach (spacing_lanes[n]) begin
+        int lane = spacing_lanes[n];
         longint word;
         bit [5:0] seen_spacings = 0;
         lane_command(lane, 4'b0100, 1);
@@ -1539,8 +1690,9 @@ module girona_ed_tb;
       end
 
       // host reads of a bin while hits write it, one lane at a time
-      for (int lane = 2; lane < 4; lane++) begin
-        bit [15:0] address = lane == 2 ? bin_address(2, 1, 5) : bin_address(3, 0, 45);
+      foreach (read_lanes[n]) begin
+        int lane = read_lanes[n];
+        bit [15:0] address = lane == 2 ? bin_address(2, 1, 5) : bin_address(lane, 0, 45);
         read_values.delete();
         read_first.delete();
         read_last.delete();
@@ -1548,12 +1700,12 @@ module girona_ed_tb;
         start_lane(lane, 1, 6, 2'(lane), 4);
         first_index[lane] = seen_events[lane].size();
         if (lane == 2)
-          add_rule(2, RULE_EVERY, lock_word(2) + 3, lock_word(2) + 110, 1, 17, 2'd1, 0);
+          add_rule(2, RULE_EVERY, lock_word(2) + 3, lock_word(2) + 170, 1, 17, 2'd1, 0);
         else
-          add_rule(3, RULE_PAIR, lock_word(3) + 3, lock_word(3) + 110, 1, 0, 2'd1, 6'b10_11_01);
+          add_rule(lane, RULE_PAIR, lock_word(lane) + 3, lock_word(lane) + 170, 1, 0, 2'd1, 6'b10_11_01);
+        calibrate_time();
         start_lanes(1 << lane);
         wait_word(lane, lock_word(lane) + 12);
-        calibrate_time();
         for (int read = 0; read < 4; read++) begin
           ahb_result_t result;
           ahb_transfer(0, address, 0, 3'd2, result);
@@ -1563,7 +1715,7 @@ module girona_ed_tb;
           read_last.push_back(result.end_cycle + time_offset_high);
           wait_core(3 + 2 * read);
         end
-        wait_word(lane, lock_word(lane) + 120);
+        wait_word(lane, lock_word(lane) + 180);
         checkpoint(1 << lane, 1, 1, $sformatf("reads during hits on lane %0d", lane));
         for (int r = 0; r < read_values.size(); r++) begin
           int lower = 0;
@@ -1595,6 +1747,14 @@ module girona_ed_tb;
           start_lane(lane, lane < 4, (lane + round) % 8, 2'(round), 4);
           word = round < 6 ? candidates[lane][0].words + 1 + (5 * position) % 16 : candidates[lane][0].words;
           plan_error(lane, word, position, 2'(1 + lane % 3));
+          // and four bit errors, the most that keeps a hypothesis from reseeding, in the pattern state at
+          // the end of another window word, from which a reseed would build a wrong next word
+          if (round < 6) begin
+            longint flipped = candidates[lane][0].words + 1 + (5 * position + 8) % 16;
+            plan_flip(lane, flipped, 44 + (lane + round) % 2, 2'b01);
+            plan_flip(lane, flipped, 46, 2'b10);
+            plan_flip(lane, flipped, 47, 2'b11);
+          end
         end
         start_lanes('1);
         for (int lane = 0; lane < LANES; lane++)
@@ -1748,16 +1908,20 @@ module girona_ed_tb;
     task test_loss();
       int loss_index [LANES];
       longint symbols_first;
+      longint end_word [LANES];
       power_on(0);
       reg_write(ADDRESS_CONTROL, 32'h1);
       ready_percent = 100;
       for (int lane = 0; lane < LANES; lane++) begin
-        start_lane(lane, lane != 2, (2 * lane + 1) % 8, 2'(lane), lane < 4 ? 4 : 5, 16, lane == 3 ? 60 : 4096);
+        start_lane(lane, lane != 2, (2 * lane + 1) % 8, 2'(lane), lane < 4 ? 4 : lane == 5 ? 10 : 5, 16,
+                   lane == 3 ? 60 : 4096);
         if (lane < 5) begin
           plan_error(lane, lock_word(lane) + 20, 9, 2'd1);
           plan_error(lane, lock_word(lane) + 45, 30, 2'd3);
         end
       end
+      // dead lines never lock; lane 5's window of 1,024 words of 96 errors takes the search's
+      // window count to its ceiling of 65,535
       set_constant(5, 2'd0);
       set_constant(6, 2'd2);
       for (int word = 0; word < 16; word++)
@@ -1829,6 +1993,39 @@ module girona_ed_tb;
         stop_lanes('1);
       end
       checkpoint('1, 1, -1, "errors in the hand-over word");
+
+      // a lower unlock threshold, written early in a window while locked, holds from the next
+      // window on; errors past it in the rest of the first window keep the lock, in the next they lose it
+      reset_events_for_round();
+      for (int lane = 0; lane < LANES; lane++)
+        start_lane(lane, lane[0], (3 * lane + 2) % 8, 2'(lane + 1), 5, 16, 4096);
+      start_lanes('1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint first = lock_word(lane) + 1;
+        longint target = first + 64 + 2;
+        while (target < next_word(lane) + 2)
+          target += 32;
+        wait_word(lane, target);
+        stop_lanes(1 << lane);
+        wait_core(48);
+        drain_models(lane);
+        write_thresholds(lane, 200, 24);
+        for (int k = 0; k < 16; k++)
+          for (int s = 0; s < 5; s++)
+            plan_error(lane, next_word(lane) + 2 + 3 * k, 6 * s + k % 6, 2'd2);
+        start_lanes(1 << lane);
+        end_word[lane] = next_word(lane) + 100;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        wait_word(lane, end_word[lane]);
+      checkpoint('1, 1, 0, "unlock threshold written while locked");
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit lost = 0;
+        foreach (candidates[lane][0].events[k])
+          if (candidates[lane][0].events[k].kind == KIND_LOSS && candidates[lane][0].events[k].bin == CAUSE_ERRORS)
+            lost = 1;
+        check(lost, $sformatf("lane %0d: the model lost no lock to errors after the threshold write", lane));
+      end
     endtask
 
     // register map behaviour, on lanes 6 and 7 with their streams stopped
@@ -1892,6 +2089,41 @@ module girona_ed_tb;
       reg_expect(lane_address(7, OFFSET_LOCK_THRESHOLD), 32'h0016, "LOCK_THRESHOLD after a SEQ write");
       write_thresholds(7, 16'h0016, 16'hFFFF);
       write_thresholds(7, 16, 4096);
+
+      // back-to-back transfers are each performed once and in order, a refused one among them
+      begin
+        ahb_step_t steps [$];
+        ahb_result_t results [$];
+        bit [31:0] expected [$];
+        bit refused [$];
+        steps.push_back('{1, lane_address(7, OFFSET_LOCK_THRESHOLD), 32'h0321});
+        steps.push_back('{0, lane_address(7, OFFSET_LOCK_THRESHOLD), 0});
+        steps.push_back('{1, lane_address(7, OFFSET_UNLOCK_THRESHOLD), 32'h0654});
+        steps.push_back('{0, ADDRESS_ID, 0});
+        steps.push_back('{1, lane_address(7, OFFSET_LOCK_THRESHOLD) + 16'd2, 32'h0777});
+        steps.push_back('{0, lane_address(7, OFFSET_UNLOCK_THRESHOLD), 0});
+        steps.push_back('{0, lane_address(7, OFFSET_LOCK_THRESHOLD), 0});
+        steps.push_back('{1, lane_address(7, OFFSET_LOCK_THRESHOLD), 32'h0010});
+        steps.push_back('{1, lane_address(7, OFFSET_UNLOCK_THRESHOLD), 32'h1000});
+        steps.push_back('{0, lane_address(7, OFFSET_UNLOCK_THRESHOLD), 0});
+        expected = '{0, 32'h0321, 0, ID_VALUE, 0, 32'h0654, 32'h0321, 0, 0, 32'h1000};
+        refused = '{0, 0, 0, 0, 1, 0, 0, 0, 0, 0};
+        // three turns, so that the transfers meet the core clock at many phases
+        for (int turn = 1; turn < 3; turn++)
+          for (int k = 0; k < 10; k++) begin
+            steps.push_back(steps[k]);
+            expected.push_back(expected[k]);
+            refused.push_back(refused[k]);
+          end
+        ahb_pipelined(steps, results);
+        check_value(results.size(), steps.size(), "pipelined transfers completed");
+        foreach (results[k]) begin
+          check_value(results[k].status, refused[k] ? AHB_ERROR : AHB_OKAY,
+                      $sformatf("pipelined transfer %0d response", k));
+          if (!steps[k].write)
+            check_value(results[k].data, expected[k], $sformatf("pipelined read %0d at 0x%04h", k, steps[k].address));
+        end
+      end
 
       // time counter and its held high word
       begin
@@ -2193,18 +2425,19 @@ module girona_ed_tb;
       end
 
       // backpressure: one lane below the ring's rate while the sink takes nothing; the ring holds
-      // every record, and all leave in order once the sink is ready
+      // every record, and all leave in order once the sink is ready, the lane still sending
       reset_events_for_round();
       ready_percent = 0;
-      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 240, 1, 40, 2'd2, 0);
-      wait_word(0, next_word(0) + 260);
+      add_rule(0, RULE_EVERY, next_word(0) + 4, next_word(0) + 300, 1, 40, 2'd2, 0);
+      wait_word(0, next_word(0) + 250);
       ready_percent = 100;
       // the last transfer lies long before the sink turns ready, so quiet is counted from here
       stream_last_transfer = core_cycles;
+      wait_word(0, next_word(0) + 70);
       wait_stream_quiet(40);
       drain_ready(0);
-      observe_events(0, 0);
       check_drops(0, base_drops[0]);
+      observe_events(0, 0);
 
       // random backpressure without drops
       reset_events_for_round();
