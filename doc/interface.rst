@@ -193,8 +193,9 @@ Capture ring and event stream
 
 Events of all lanes enter the capture ring, at most one per core cycle,
 taken round-robin from a two-entry queue per lane. An event that finds its
-lane's queue full is dropped and counted in that lane's drop counter
-(``RING_DROPS_n``, saturating at 65,535).
+lane's queue full, with no entry leaving it in the same cycle, is dropped and
+counted in that lane's drop counter (``RING_DROPS_n``, saturating at 65,535).
+One lane alone loses no event while the ring has room.
 
 Stream mode (``CONTROL.stream_enable`` = 1). The ring is a FIFO of 1,024
 records ahead of the event stream. Records leave on ``stream_data`` in the

@@ -234,7 +234,11 @@ module ed_regs (
           end else if (is_count) begin
             // status_count follows the select two cycles after the lane pin, lane_count one cycle later, and
             // the pick and the merge one more each
-            cmd_read_select[2*decoded_lane +: 2] <= count_select;
+            for (int lane = 0; lane < 8; lane++) begin
+              if (decoded_lane == 3'(lane)) begin
+                cmd_read_select[2*lane +: 2] <= count_select;
+              end
+            end
             wait_count <= 3'd5;
             state <= COUNT_WAIT;
           end else if (decoded_lane_set) begin

@@ -166,8 +166,9 @@ module ed_ring (
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       queue_nonempty[n] = queue_count[n] != 2'd0;
-      queue_push[n] = arrival_valid[n] && queue_count[n] != 2'd2;
       queue_pop[n] = take && grant == 3'(n);
+      // a full queue still takes an arrival in the cycle that its head leaves
+      queue_push[n] = arrival_valid[n] && (queue_count[n] != 2'd2 || queue_pop[n]);
     end
   end
 
@@ -188,7 +189,7 @@ module ed_ring (
       end else if (queue_push[n] && (queue_count[n] == 2'd0 || queue_pop[n])) begin
         queue_head[n] <= arrival_entry[n];
       end
-      if (queue_push[n] && queue_count[n] == 2'd1 && !queue_pop[n]) begin
+      if (queue_push[n] && (queue_count[n] == 2'd1 && !queue_pop[n] || queue_count[n] == 2'd2)) begin
         queue_tail[n] <= arrival_entry[n];
       end
     end
@@ -199,7 +200,7 @@ module ed_ring (
     for (int n = 0; n < LANES; n++) begin
       if (!rst_n) begin
         drops[16*n +: 16] <= '0;
-      end else if (arrival_valid[n] && queue_count[n] == 2'd2 && drops[16*n +: 16] != 16'hffff) begin
+      end else if (arrival_valid[n] && !queue_push[n] && drops[16*n +: 16] != 16'hffff) begin
         drops[16*n +: 16] <= drops[16*n +: 16] + 16'd1;
       end
     end
