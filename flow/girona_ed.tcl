@@ -52,5 +52,5 @@ set memory_clock_lead 2
 # repair margins
 set setup_margin 10
 set hold_margin 10
-set routed_setup_margin 5
+set routed_setup_margin 20
 set routed_hold_margin 8

@@ -82,6 +82,13 @@ modes = ["func"]
 reason = "the lanes release these resets through reset synchronizers of their own, which the lane's sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+modes = ["func"]
+reason = "a lane's scan inputs reach only its scan flops' scan inputs, which scan_en at 0 leaves unselected in the functional mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
@@ -92,3 +99,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains between these ports"
+
+# inputs that the AHB-Lite slave does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave takes no bursts, so SEQ and NONSEQ transfers are alike and htrans[0] is not read; no register field lies above bit 25, so hwdata[31:26] are not read"
