@@ -16,14 +16,22 @@ P3    5364399      ed_lane   place   +27.8       0          +31.0      n/a      
 P3    5364399      girona_ed place   +46.4       0          +34.9      n/a      n/a  75,945, 54%           `Top register file reads`_
 R1    24c5c53      ed_lane   GDS     +24.4       0          -42.9      0        0    4,842, 63%            `First routed lane`_
 R2    b114f30      ed_lane   GDS     +17.1       0          +9.5       0        0    4,870, 64%            `First routed lane`_
+R3    929e8ce      girona_ed GDS     -4.9        -4.9       +10.2      164+     0    75,784, 54%           `First routed block`_
+R4    dca23f3      girona_ed GDS     not run     not run    not run    164+     0    75,786, 54%           `First routed block`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
+Overflow is the count of overflowing gcell edges that global routing leaves; for R3 and R4 it is the
+lowest of several runs (164 to 605), and the detailed router closed them. The RTL freeze and the outline
+for the limits are recorded in `RTL freeze`_.
 
 .. _First placement: first_placement.rst
 .. _Top register file reads: top_register_reads.rst
 .. _Lane reseed loop: lane_reseed_loop.rst
 .. _First routed lane: lane_route.rst
+.. _First routed block: top_route.rst
+.. _RTL freeze: rtl_freeze.rst
 
-Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png`` in this folder, drawn by
+Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane of run R2 and
+the routed block of run R3: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.
