@@ -19,7 +19,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.74074, "target_ns": 0.74074},
     {"port": "fwd_clk", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 0.74074, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
