@@ -17,7 +17,7 @@ P3    5364399      girona_ed place   +46.4       0          +34.9      n/a      
 R1    24c5c53      ed_lane   GDS     +24.4       0          -42.9      0        0    4,842, 63%            `First routed lane`_
 R2    b114f30      ed_lane   GDS     +17.1       0          +9.5       0        0    4,870, 64%            `First routed lane`_
 R3    929e8ce      girona_ed GDS     -4.9        -4.9       +10.2      164+     0    75,784, 54%           `First routed block`_
-R4    dca23f3      girona_ed GDS     not run     not run    not run    164+     0    75,786, 54%           `First routed block`_
+R4    88b235e      girona_ed GDS     +20.0       0          +7.4       164+     0    75,786, 54%           `First routed block`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.

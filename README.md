@@ -20,8 +20,8 @@ The top's last whole sign-off (run R3) failed on static drop, one setup path and
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +17.1 ps; top -4.9 ps on one path of the ring's time counter | sign-off, R2 and R3 |
-| Hold, 8 ps uncertainty, SS and FF, both modes | lane +9.5 ps, top +10.2 ps | sign-off, R2 and R3 |
+| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +17.1 ps; top +20.0 ps (R4; -4.9 ps on R3) | sign-off, R2 and R4 |
+| Hold, 8 ps uncertainty, SS and FF, both modes | lane +9.5 ps, top +7.4 ps | sign-off, R2 and R4 |
 | Forwarded-clock budget: insertion at most 120 ps, spread at most 60 ps, data within 60 ps of its clock | 96.7 to 108.8 ps, 11.9 ps, 44 ps, in all eight lane placements at SS (FF and TT pass too) | skew script, R3 |
 | core_clk insertion at most 650 ps (380 ps in a lane) | 552 ps from the block pin, 245 ps within a lane | skew script, R3 |
 | core_clk skew at most 60 ps in a partition, 120 ps across the block | top 57.0 ps, lane 15.1 ps, block 57.0 ps (R3); top 93.7 ps on R4 | skew script, R3 and R4 |
@@ -48,7 +48,8 @@ What is open, each in `signoff/pending` with its figure:
   within 1.31%.
 - Global routing at the top keeps 164 or more overflowing gcell edges over bank 3's memory column; the detailed
   router closes them, but the floorplan must let those nets pass.
-- Layout R4, with the RTL freeze and a 20 ps setup aim in the routed ECO, has not had its whole sign-off. On it
+- Layout R4, with the RTL freeze and a 20 ps setup aim in the routed ECO, passes the sign-off's layout and
+  slack gates but has not had its whole sign-off. On it
   the skew script finds the top's skew at 93.7 ps, since setup repair moved the top's tree, and flat timing a
   6.0 ps setup miss on a stream_ready path. Flat timing counts the lanes' registers into the port budgets'
   mean clock arrival, which the sign-off's view of the top leaves out, so the two read port paths apart.
