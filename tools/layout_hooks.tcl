@@ -28,3 +28,9 @@ proc write_layout_gds {file} {
 proc quiet_repairs {} {
   set_signoff_parts -noise_cures 0
 }
+
+# setup repair on a routed database that changes only the cells of failing paths, moves no cell and leaves the
+# clock trees as they stand; a whole-design resize here undid the top's skew
+proc repair_failing_setup {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves -skip_last_gasp
+}
