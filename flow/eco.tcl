@@ -8,7 +8,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_modes
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_failing_setup $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
