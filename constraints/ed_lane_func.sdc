@@ -12,6 +12,11 @@ create_clock -name fwd_clk -period $fwd_period [get_ports fwd_clk]
 set_clock_uncertainty -setup [expr {0.03 * $fwd_period}] [get_clocks fwd_clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks fwd_clk]
 
+# scan clock pin
+# In the block this pin takes the muxed core clock, as core_clk does (DR-20), so in the functional mode it carries
+# the core clock's period; the clock muxes' test_mode at 0 keeps it from every register.
+create_clock -name scan_clk -period $core_period [get_ports scan_clk]
+
 # functional mode
 # test_mode at 0 holds both clock muxes on the functional clocks and the reset synchronizers in use
 set_case_analysis 0 [get_ports test_mode]
