@@ -44,8 +44,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_segment 100.0
 set trunk_branch_rise 0.81
 set trunk_feed_clearance 5.4
-set trunk_widths {M4:M5 0.12 M6:M7 0.16}
-set trunk_spacing {M4:M7 0.072}
+set trunk_widths {M6:M7 0.16}
+set trunk_spacing {M6:M7 0.072}
 # tree levels by which the memories' leaves move up, a lead of 17 to 45 ps over their banks' registers at FF
 set memory_clock_lead 2
 
