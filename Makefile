@@ -76,20 +76,24 @@ $(call stage,$(1),5_2_route,flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb $(ca
 $(call stage,$(1),5_3_eco,flow/eco.tcl $(BUILD)/$(1)/5_2_route.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/5_3_eco.odb,$(call layout_command,$(1),eco,5_3_eco),$(BUILD)/$(1)/logs/5_3_eco.log)
 $(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_3_eco.odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/6_final.gds),\
-  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef,\
+  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_func.sdc $(BUILD)/$(1)/6_final_shift.sdc,\
   $(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
 
-# lane abstract, one corner a session
-abstract_command = CORNER=$(1) LEVEL=ed_lane $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/ed_lane/logs/abstract_$(1).log 2>&1
-abstract_inputs = flow/abstract.tcl $(BUILD)/ed_lane/6_final.odb $(BUILD)/ed_lane/6_final.spef $(call layout_common,ed_lane)
+# abstract, pin order and Liberty views of a level, one corner a session
+abstract_command = CORNER=$(2) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1
+abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call level_inputs,$(1))
 
-$(eval $(call stage,ed_lane,abstract_SS,$(abstract_inputs),\
-  $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_pins.txt,$(call abstract_command,SS),$(BUILD)/ed_lane/logs/abstract_SS.log))
-$(eval $(call stage,ed_lane,abstract_TT,$(abstract_inputs),\
-  $(BUILD)/ed_lane/ed_lane_TT.lib,$(call abstract_command,TT),$(BUILD)/ed_lane/logs/abstract_TT.log))
-$(eval $(call stage,ed_lane,abstract_FF,$(abstract_inputs),\
-  $(BUILD)/ed_lane/ed_lane_FF.lib,$(call abstract_command,FF),$(BUILD)/ed_lane/logs/abstract_FF.log))
+define abstract
+$(call stage,$(1),abstract_SS,$(call abstract_inputs,$(1)),\
+  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_pins.txt,$(call abstract_command,$(1),SS),$(BUILD)/$(1)/logs/abstract_SS.log)
+$(call stage,$(1),abstract_TT,$(call abstract_inputs,$(1)),\
+  $(BUILD)/$(1)/$(1)_TT.lib,$(call abstract_command,$(1),TT),$(BUILD)/$(1)/logs/abstract_TT.log)
+$(call stage,$(1),abstract_FF,$(call abstract_inputs,$(1)),\
+  $(BUILD)/$(1)/$(1)_FF.lib,$(call abstract_command,$(1),FF),$(BUILD)/$(1)/logs/abstract_FF.log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call abstract,$(level))))
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
@@ -102,8 +106,8 @@ $(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
   .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
   $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
 
-.PHONY: ed_lane-abstract
-ed_lane-abstract: $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_TT.lib $(BUILD)/ed_lane/ed_lane_FF.lib
+$(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
+  $(level)-abstract: $(BUILD)/$(level)/$(level)_SS.lib $(BUILD)/$(level)/$(level)_TT.lib $(BUILD)/$(level)/$(level)_FF.lib))
 
 # whole flow
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
@@ -213,18 +217,18 @@ flat-timing: girona_ed-final
 	  echo "flat timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
 	fi; exit $$status
 
-# hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and the lane's
+# hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and each level's
 # abstract, pin order and Liberty per corner
 HANDOFF := $(BUILD)/handoff
 
-handoff: layout
+handoff: layout girona_ed-abstract
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_pins.txt $(BUILD)/$$level/$${level}_SS.lib \
+	    $(BUILD)/$$level/$${level}_TT.lib $(BUILD)/$$level/$${level}_FF.lib $(HANDOFF)/$$level/; \
 	done
-	@cp $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_pins.txt $(BUILD)/ed_lane/ed_lane_SS.lib \
-	  $(BUILD)/ed_lane/ed_lane_TT.lib $(BUILD)/ed_lane/ed_lane_FF.lib $(HANDOFF)/ed_lane/
 	@echo "hand-off views in $(HANDOFF)"
 
 

@@ -22,6 +22,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
 read_modes
 
+# each mode's constraints as resolved on this layout, with the port budgets' reference registers picked from its
+# own registers on extracted wires, as the level's sign-off picks them; flat timing reads these
+foreach mode $modes {
+  write_sdc -mode $mode $results_dir/6_final_$mode.sdc
+}
+
 set report $reports_dir/6_final.rpt
 report_design_area > $report
 report_worst_slack -max >> $report

@@ -14,7 +14,11 @@ set lane_parasitics [setting LANE_PARASITICS $lane_dir/6_final.spef]
 set top_stage [setting TOP_STAGE 6_final]
 set top_netlist [setting TOP_NETLIST $results_dir/$top_stage.v]
 set top_parasitics [setting TOP_PARASITICS $results_dir/$top_stage.spef]
-set sdc_file [setting SDC_FILE constraints/${level}_$mode.sdc]
+# Each mode's constraints as the level's layout resolved them. Port budgets count from the mean clock arrival of
+# the registers that a level's own sign-off sees, which at the top leaves the lanes' registers out; read afresh
+# on the flat design, the constraints would count the lanes' later registers in and move the tester's edge for
+# the top's ports by some 100 ps in shift mode (seen as a 2.4 ps hold miss on stream_data at FF).
+set sdc_file [setting SDC_FILE $results_dir/${top_stage}_$mode.sdc]
 
 set failures {}
 proc fail {message} {
@@ -63,7 +67,16 @@ if {$level eq "girona_ed"} {
 link_design -hier $level
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
+# The resolved constraints name the slow corner's library in set_driving_cell; the cell is taken from the corner
+# loaded here.
+set constraints [open $sdc_file]
+set text [regsub -all -line {^(set_driving_cell .*)-library \S+ } [read $constraints] {\1}]
+close $constraints
+set corner_sdc [file join $reports_dir flat_timing_${mode}_$corner.sdc]
+set output [open $corner_sdc w]
+puts -nonewline $output $text
+close $output
+read_sdc $corner_sdc
 set_propagated_clock [all_clocks]
 
 # lane crossings
