@@ -10,6 +10,18 @@ estimate_parasitics -placement
 # constant nets alone, so the case is lifted while they run to give the scan enable a buffer tree.
 unset_case_analysis [get_ports $mode_ports]
 buffer_ports
+# buffer_ports leaves the reset inputs out: each gets a port buffer here unless one stands, and keeps it, since
+# setup repair takes out buffers that it does not need for timing
+foreach port [get_ports -quiet $reset_ports] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[$first getMaster] getName]]} {
+    set_dont_touch [$first getName]
+  } else {
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $reset_port_buffer -buffer_name reset_port_buffer]
+  }
+}
 
 # the receive port buffers join the capture band
 set band [$block findRegion capture_band]

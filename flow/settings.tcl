@@ -54,6 +54,9 @@ set sequential_pattern {^(DFF|SDF|DHL|DLL|ICG)}
 # SLVT is left to the forwarded clock path, the tree and timing repair, which share its 32% of cells
 set placement_dont_use {*_ASAP7_75t_SL}
 set mode_ports {scan_en test_mode}
+# reset inputs, which buffer_ports leaves out, and the cell of their port buffers
+set reset_ports {core_rst_n hresetn fwd_rst_n fwd_rst_n_*}
+set reset_port_buffer BUFx3_ASAP7_75t_L
 
 source tools/layout_hooks.tcl
 
