@@ -35,7 +35,7 @@ set test_ports [concat scan_clk scan_en test_mode [bus_bits scan_in 30] [bus_bit
 set scan_chains {core_clk {24 25 26 27 28} hclk {29}}
 
 # clock trees
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
 
