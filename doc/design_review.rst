@@ -93,8 +93,9 @@ columns.
      - Only test_mode is set by case analysis in shift. scan_en is a timed
        input on scan_clk, and the gates take their test enable from it.
      - Shift-mode timing in the whole sign-off: the lane passes setup and
-       hold in shift mode at SS, TT and FF (run R2), and so does the top (run
-       R3); flat timing in shift mode passes too (run R3).
+       hold in shift mode at SS, TT and FF (runs R2 and R5), and so does the
+       top (runs R3 and R5); flat timing in shift mode passes too (runs R3
+       and R5).
    * - DR-8
      - An AHB write waits when core_rst_n asserts. The hclk half answers
        ERROR but its request still stands, so the write is performed after the
@@ -136,9 +137,9 @@ columns.
      - A hand-built balanced trunk on double-width upper-layer wires with
        SLVT repeaters, and a split of about 300 ps in the lane and at most
        350 ps at the top.
-     - Skew script at SS on run R3: 292 ps from the block pin to the lane
-       pins, 552 ps to the latest register, 57.0 ps of skew across the
-       block.
+     - Skew script at SS on run R5: 296 to 311 ps from the block pin to the
+       lane pins, 583.6 ps to the latest register, 59.4 ps of skew across
+       the block (run R3: 292 ps, 552 ps and 57.0 ps).
    * - DR-12
      - The forwarded clock passes the port buffer (25 ps), the AO22 scan mux
        (41 ps) and a BUFx24 into 75 fF (51 ps), about 127 ps with wire in
@@ -147,9 +148,9 @@ columns.
      - serious
      - SLVT for those three cells (about 106 ps), the budget measured from
        the lane's partition pin, and each data bit delayed by like cells.
-     - Skew script on all eight lane placements at SS, TT and FF (run R3):
-       insertion 96.7 to 108.8 ps at SS, spread 11.9 ps, data within 44 ps
-       of its clock.
+     - Skew script on all eight lane placements at SS, TT and FF (runs R3
+       and R5): insertion 101.3 to 108.5 ps at SS, spread 7.1 ps, data
+       within 44.9 ps of its clock on R5.
    * - DR-13
      - The reseed loop of state fan-out, four XOR levels, a seven-level
        detect, select fan-out, seed mux and pattern select takes about
@@ -166,8 +167,8 @@ columns.
        block, not 440 ps, and AHB-Lite 1,175 ps, not 1,250 ps.
      - moderate
      - The plan's figures are corrected.
-     - Top port paths in the sign-off's slack check (run R3 and the layout
-       before R4).
+     - Top port paths in the sign-off's slack check (runs R3 and R5) and in
+       flat timing (run R5).
    * - DR-15
      - The macros' 50 ps hold, 55 ps with the typical-view derate, plus
        8 ps of uncertainty, against a 34 ps clock to output at FF, leaves
@@ -175,8 +176,8 @@ columns.
        that the top's estimate lacks.
      - moderate
      - Tap the macros' clock pins about 40 ps ahead of the bank flip-flops.
-     - Top hold at FF in the whole sign-off, +10.2 ps (run R3), with the
-       memories' clock leaves moved two tree levels up.
+     - Top hold at FF in the whole sign-off, +10.2 ps (run R3) and +10.7 ps
+       (run R5), with the memories' clock leaves moved two tree levels up.
    * - DR-16
      - A gearbox room test that leaves out the same cycle's output refuses a
        word at 80 symbols and falls below 48 symbols a cycle.

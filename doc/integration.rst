@@ -19,19 +19,22 @@ View      Levels                      Contents
 ========= =========================== ====================================================
 GDS       ``girona_ed``, ``ed_lane``  the whole layout, the top with the lanes merged
 DEF       ``girona_ed``, ``ed_lane``  the routed layout
-LEF       ``ed_lane``                 abstract with outline, pins, obstructions and
+LEF       ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions and
                                       supply pins
-Pin order ``ed_lane``                 each pin's edge, layer and position, along each
+Pin order ``girona_ed``, ``ed_lane``  each pin's edge, layer and position, along each
                                       edge in order
-Liberty   ``ed_lane``                 timing model, one file per corner, each written
-                                      with that corner alone loaded
+Liberty   ``girona_ed``, ``ed_lane``  timing model, one file per corner (SS, TT, FF),
+                                      each written with that corner alone loaded and
+                                      from constraints without set_driving_cell
 Netlist   ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
                                       stitched
 SPEF      ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
 SDC       ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
 ========= =========================== ====================================================
 
-The block's own LEF abstract and Liberty model are not built yet.
+The block's timing model is written from its functional constraints, like the
+lane's, and the model writer leaves out path exceptions with -through or -to,
+so it may be tighter than the block; no level above has read these views yet.
 
 The lane's views serve flat timing of the whole block, in which each of the
 eight placements reads the same lane netlist and parasitics. Figures that

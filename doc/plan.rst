@@ -496,6 +496,13 @@ to the lane registers, so that the one-cycle paths between lanes and top see
 no more than the block's skew. The macros' clock pins are tapped about 40 ps
 ahead of the bank flip-flops for their hold (see Budgets).
 
+The trunk's wide wires run on M6 and M7 only; the drops to the buffers and
+the lane pins keep the default width, since a wide M5 wire meeting a pin's
+taper left a shape that the rules refuse (run R5). The top's own tree is
+built of BUFx6f, BUFx8 and BUFx12f: a BUFx4 stage with a long load gave the
+late end of the top's skew (run R5). Setup repair after routing changes only
+the cells of failing paths and leaves the trees as built.
+
 Forwarded-clock capture tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

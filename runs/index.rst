@@ -18,12 +18,14 @@ R1    24c5c53      ed_lane   GDS     +24.4       0          -42.9      0        
 R2    b114f30      ed_lane   GDS     +17.1       0          +9.5       0        0    4,870, 64%            `First routed lane`_
 R3    929e8ce      girona_ed GDS     -4.9        -4.9       +10.2      164+     0    75,784, 54%           `First routed block`_
 R4    88b235e      girona_ed GDS     +20.0       0          +7.4       164+     0    75,786, 54%           `First routed block`_
+R5    c06f9fb      ed_lane   GDS     +22.9       0          +10.3      0        0    4,902, 64%            `Closing both levels`_
+R5    246a777      girona_ed GDS     +65.7       0          +10.7      125      0    75,913, 54%           `Closing both levels`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
 Overflow is the count of overflowing gcell edges that global routing leaves; for R3 and R4 it is the
-lowest of several runs (164 to 605), and the detailed router closed them. The RTL freeze and the outline
-for the limits are recorded in `RTL freeze`_.
+lowest of several runs (164 to 605). The detailed router closed them on every run. The RTL freeze and the
+outline for the limits are recorded in `RTL freeze`_. Slack in the R5 rows is that of the whole sign-off.
 
 .. _First placement: first_placement.rst
 .. _Top register file reads: top_register_reads.rst
@@ -31,7 +33,8 @@ for the limits are recorded in `RTL freeze`_.
 .. _First routed lane: lane_route.rst
 .. _First routed block: top_route.rst
 .. _RTL freeze: rtl_freeze.rst
+.. _Closing both levels: closure.rst
 
-Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane of run R2 and
-the routed block of run R3: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
+Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
+run R5: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.
