@@ -49,7 +49,7 @@ of ``signoff.csv``):
 Block
 -----
 
-- With the lane of commit c06f9fb the block's detailed route left one marker after finish_route: a rect-only
+- With the lane of commit c06f9fb the block's detailed route left one marker after its last clean-up: a rect-only
   shape where the trunk's 0.12 µm M5 wire met the taper into lane 2's core_clk pin. A fresh route of that net
   put it back. With the trunk's wide wires on M6 and M7 only (commit f333f74), and in a second trial with no
   wide wires on the four nets into the lanes, the block routed with no marker; the first was kept (setup
