@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 74000                   # ceiling: twice the lane estimate of 37,000 cells
 
 [limits]
-ir_drop_pct = 1.5               # the lane's share of the 3% static-drop budget; the top holds the other 1.5%
+ir_drop_pct = 1.0               # the lane's share of the 3% static-drop budget; the top, which also feeds the 20 memories, holds 2.0%
 
 [routing]
 top_layer = "M6"
@@ -41,3 +41,9 @@ against = "pin"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# outline: the frozen lane's placed cell area at 66% utilization, within the room that the block's 3.5 to 1
+# outline leaves above the lanes for the ring's memories
+[[goal]]
+figure = "die_area_um2"
+max = 7650

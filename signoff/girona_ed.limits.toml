@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 54000                   # ceiling: twice the top's own estimate of 27,000 cells, lanes not counted
 
 [limits]
-ir_drop_pct = 1.5               # the top's share of the 3% static-drop budget; each lane holds the other 1.5%
+ir_drop_pct = 2.0               # the top's share of the 3% static-drop budget; each lane holds the other 1.0%
 
 [routing]
 top_layer = "M7"
@@ -71,3 +71,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min = 48
+
+# outline: eight lanes at 66% utilization with their channels and side margins, about 3.5 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 141400
