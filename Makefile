@@ -54,11 +54,11 @@ level_inputs = $(layout_common) $(if $(filter girona_ed,$(1)),$(lane_views))
 layout_command = LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
 define layout
-$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
+$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(1)_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_1_floorplan.odb,$(call layout_command,$(1),floorplan,2_1_floorplan),$(BUILD)/$(1)/logs/2_1_floorplan.log)
 $(call stage,$(1),2_2_scan,flow/scan_swap.tcl $(BUILD)/$(1)/2_1_floorplan.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_2_scan.odb,$(call layout_command,$(1),scan_swap,2_2_scan),$(BUILD)/$(1)/logs/2_2_scan.log)
-$(call stage,$(1),2_3_pdn,flow/pdn.tcl $(BUILD)/$(1)/2_2_scan.odb $(call level_inputs,$(1)),\
+$(call stage,$(1),2_3_pdn,flow/pdn.tcl $(wildcard flow/$(1)_pdn.tcl) $(BUILD)/$(1)/2_2_scan.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_3_pdn.odb,$(call layout_command,$(1),pdn,2_3_pdn),$(BUILD)/$(1)/logs/2_3_pdn.log)
 $(call stage,$(1),3_1_gpl,flow/global_place.tcl $(BUILD)/$(1)/2_3_pdn.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_1_gpl.odb,$(call layout_command,$(1),global_place,3_1_gpl),$(BUILD)/$(1)/logs/3_1_gpl.log)
