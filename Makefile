@@ -154,8 +154,9 @@ flow-checks: layout
 	    --out $(BUILD)/signoff-runs/$$level-flow || status=1; \
 	done; exit $$status
 
-# floorplan and scan targets on each level's placed or routed layout, and the check's own bad case, which must fail
-FLOORPLAN_STAGE ?= 3_3_place
+# floorplan and scan targets on each level's routed layout, or on the stage that FLOORPLAN_STAGE names, and the
+# check's own bad case, which must fail; the lane's utilization counts every placed cell of that stage
+FLOORPLAN_STAGE ?= 6_final
 
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).def)
 	@status=0; for level in $(LEVELS); do \
@@ -291,7 +292,7 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
 
-# the flow at full size through routing on both levels, the placed levels' floorplan check and early sign-off,
+# the flow at full size through routing on both levels, the routed levels' floorplan check, early sign-off,
 # the routed levels' layout and timing gates, and equivalence of the last netlists
 ci-flow: layout
 	@$(MAKE) --no-print-directory check-floorplan

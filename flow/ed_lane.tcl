@@ -1,5 +1,7 @@
 set target_utilization 0.66
-set tree_and_repair_allowance 0.10
+# placed area over synthesized area with scan flops: the tree, timing repair and taps of the frozen lane, as
+# layout R5 measured it (4,901.7 um2 of cells and taps over 4,576.8 um2 synthesized with scan flops)
+set placed_growth 0.071
 set core_margin 0.54
 set placement_density 0.72
 

@@ -1,6 +1,7 @@
 # floorplan of the lane, sourced by flow/floorplan.tcl
 
-# die from the synthesized area, the scan flops and the tree and repair allowance
+# die from the synthesized area, the scan flops and the growth that placement, the tree and repair bring,
+# so that the placed lane fills the target share of its core
 set cell_area 0.0
 set scan_growth 0.0
 foreach inst [$block getInsts] {
@@ -13,7 +14,7 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + $scan_area - $area}]
   }
 }
-set core_target [expr {($cell_area + $scan_growth) * (1.0 + $tree_and_repair_allowance) / $target_utilization}]
+set core_target [expr {($cell_area + $scan_growth) * (1.0 + $placed_growth) / $target_utilization}]
 
 # The lane must be at least 72 um wide for bank 7 to stand between lane 7 and the keep-out, and wide enough
 # that the 3.5 to 1 top leaves room above the lanes for the ring's two stacked memories.
@@ -35,8 +36,8 @@ while 1 {
 }
 set die_width $lane_width
 set die_height $lane_height
-puts $report [format "synthesized cell area %.1f um2, scan growth %.1f um2, allowance %.0f%%" \
-  $cell_area $scan_growth [expr {100 * $tree_and_repair_allowance}]]
+puts $report [format "synthesized cell area %.1f um2, scan growth %.1f um2, placed growth %.1f%%" \
+  $cell_area $scan_growth [expr {100 * $placed_growth}]]
 puts $report [format "core target %.1f um2 at %.0f%%, lane %.3f x %.3f um" \
   $core_target [expr {100 * $target_utilization}] $die_width $die_height]
 

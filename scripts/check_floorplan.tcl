@@ -144,7 +144,7 @@ foreach bterm [$block getBTerms] {
 }
 
 if {$level eq "ed_lane"} {
-  # utilization: cells and taps over the core, between the target and the room left for the tree and repair
+  # utilization: cells and taps over the core, within half a point of the target on the placed lane
   set core [box_microns [$block getCoreArea]]
   set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
   set cell_area 0.0
@@ -154,14 +154,13 @@ if {$level eq "ed_lane"} {
       set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  set utilization [expr {$cell_area / $core_area}]
-  set lowest [expr {$target_utilization / (1.0 + $tree_and_repair_allowance) - 0.02}]
-  puts [format "utilization %.1f%% of a %.1f um2 core" [expr {100 * $utilization}] $core_area]
-  if {$utilization > $target_utilization} {
-    fail [format "utilization %.1f%% is over the lane's %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-  } elseif {$utilization < $lowest} {
-    fail [format "utilization %.1f%% is under %.1f%%, so the die is larger than its sizing" \
-      [expr {100 * $utilization}] [expr {100 * $lowest}]]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set target [expr {100.0 * $target_utilization}]
+  set band 0.5
+  puts [format "utilization %.2f%% (%.1f um2 of cells and taps over a %.1f um2 core), target %.1f%% +/- %.1f" \
+    $utilization $cell_area $core_area $target $band]
+  if {abs($utilization - $target) > $band} {
+    fail [format "utilization %.2f%% lies outside %.1f%% +/- %.1f" $utilization $target $band]
   }
 
   # pins
