@@ -49,7 +49,7 @@ endef
 
 # layout stages, each reading the file of the one before
 layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(1).tcl constraints/$(1)_func.sdc
-lane_views = $(BUILD)/ed_lane/ed_lane.lef $(BUILD)/ed_lane/ed_lane_SS.lib $(BUILD)/ed_lane/ed_lane_FF.lib
+lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
 level_inputs = $(layout_common) $(if $(filter girona_ed,$(1)),$(lane_views))
 layout_command = LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
@@ -80,17 +80,19 @@ $(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_3_eco.odb $(call level
   $(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
 
-# abstract, pin order and Liberty views of a level, one corner a session
-abstract_command = CORNER=$(2) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1
-abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call level_inputs,$(1))
+# abstract, pin order and Liberty views of a level, one corner and one mode a session
+view_corners := SS TT FF
+view_modes := func shift
+abstract_command = CORNER=$(2) MODE=$(3) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2)_$(3).log 2>&1
+abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1)_shift.sdc $(call level_inputs,$(1))
+level_views = $(foreach corner,$(view_corners),$(foreach mode,$(view_modes),$(BUILD)/$(1)/$(1)_$(corner)_$(mode).lib))
 
 define abstract
-$(call stage,$(1),abstract_SS,$(call abstract_inputs,$(1)),\
-  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_pins.txt,$(call abstract_command,$(1),SS),$(BUILD)/$(1)/logs/abstract_SS.log)
-$(call stage,$(1),abstract_TT,$(call abstract_inputs,$(1)),\
-  $(BUILD)/$(1)/$(1)_TT.lib,$(call abstract_command,$(1),TT),$(BUILD)/$(1)/logs/abstract_TT.log)
-$(call stage,$(1),abstract_FF,$(call abstract_inputs,$(1)),\
-  $(BUILD)/$(1)/$(1)_FF.lib,$(call abstract_command,$(1),FF),$(BUILD)/$(1)/logs/abstract_FF.log)
+$(call stage,$(1),abstract_SS_func,$(call abstract_inputs,$(1)),\
+  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS_func.lib $(BUILD)/$(1)/$(1)_pins.txt,$(call abstract_command,$(1),SS,func),$(BUILD)/$(1)/logs/abstract_SS_func.log)
+$(foreach view,TT_func FF_func SS_shift TT_shift FF_shift,
+$(call stage,$(1),abstract_$(view),$(call abstract_inputs,$(1)),\
+  $(BUILD)/$(1)/$(1)_$(view).lib,$(call abstract_command,$(1),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))),$(BUILD)/$(1)/logs/abstract_$(view).log))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract,$(level))))
@@ -107,7 +109,7 @@ $(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
   $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
 
 $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
-  $(level)-abstract: $(BUILD)/$(level)/$(level)_SS.lib $(BUILD)/$(level)/$(level)_TT.lib $(BUILD)/$(level)/$(level)_FF.lib))
+  $(level)-abstract: $(call level_views,$(level))))
 
 # whole flow
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
@@ -219,7 +221,7 @@ flat-timing: girona_ed-final
 	fi; exit $$status
 
 # hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and each level's
-# abstract, pin order and Liberty per corner
+# abstract, pin order and Liberty per corner and mode
 HANDOFF := $(BUILD)/handoff
 
 handoff: layout girona_ed-abstract
@@ -227,8 +229,8 @@ handoff: layout girona_ed-abstract
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_pins.txt $(BUILD)/$$level/$${level}_SS.lib \
-	    $(BUILD)/$$level/$${level}_TT.lib $(BUILD)/$$level/$${level}_FF.lib $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_pins.txt $(BUILD)/$$level/$${level}_*_func.lib \
+	    $(BUILD)/$$level/$${level}_*_shift.lib $(HANDOFF)/$$level/; \
 	done
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 
+# one corner and one mode a session: with several corners loaded, a fast view would take the slow corner's delays
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc_file constraints/${level}_$mode.sdc
+
 read_libraries
 read_db $results_dir/6_final.odb
 
@@ -7,7 +11,7 @@ read_db $results_dir/6_final.odb
 set constraints [open $sdc_file]
 set kept [lsearch -all -inline -not -regexp [split [read $constraints] \n] {^\s*set_driving_cell}]
 close $constraints
-set view_sdc $results_dir/abstract_$corner.sdc
+set view_sdc $results_dir/abstract_${corner}_$mode.sdc
 set output [open $view_sdc w]
 puts $output [join $kept \n]
 close $output
@@ -16,10 +20,10 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $results_dir/6_final.spef
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $results_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_${corner}_$mode -cell_name $level $results_dir/${level}_${corner}_$mode.lib
 
-# the abstract and the pin order come with the slow view, once
-if {$corner eq "SS"} {
+# the abstract and the pin order come with the slow functional view, once
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $results_dir/$level.lef
 
   # pin order: each edge from its lower end, south and north west to east, west and east south to north

@@ -14,7 +14,7 @@ file mkdir $results_dir $reports_dir $logs_dir
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set vt_flavours {LVT RVT SLVT}
 
-proc corner_libraries {corner} {
+proc corner_libraries {corner {mode func}} {
   set files {}
   foreach flavour $::vt_flavours {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -25,7 +25,8 @@ proc corner_libraries {corner} {
   if {$::level eq "girona_ed"} {
     # the memories have one typical view, which serves every corner behind the 10% derate of the constraints
     lappend files $::platform_dir/lib/NLDM/fakeregfile_64x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
-    lappend files $::lane_dir/ed_lane_${corner}.lib
+    # the lanes' timing view of the mode, written from the lane's constraints of that mode
+    lappend files $::lane_dir/ed_lane_${corner}_$mode.lib
   }
   return $files
 }
@@ -164,16 +165,24 @@ proc read_modes {} {
 # from this flag. They are read again once the scenes stand, since the mean arrival is taken in each scene.
 proc load_stage_corners {stage} {
   set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
+  set libraries {}
   foreach corner $::repair_corners {
-    foreach lib [corner_libraries $corner] {
-      read_liberty $lib
+    foreach mode $::modes {
+      foreach lib [corner_libraries $corner $mode] {
+        if {$lib ni $libraries} {
+          lappend libraries $lib
+        }
+      }
     }
+  }
+  foreach lib $libraries {
+    read_liberty $lib
   }
   read_db $::results_dir/$stage.odb
   read_modes
   foreach mode $::modes {
     foreach corner $::repair_corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner $mode]
     }
   }
   read_modes

@@ -13,10 +13,38 @@ gds = "build/girona_ed/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/girona_ed_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/girona_ed_shift.sdc"]
+corners = ["SS_shift", "FF_shift"]
+
+# The kit's corners, and the slow and fast corners again for the shift mode, in which the lanes are timed by
+# their views written from the lane's shift constraints.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "SS_shift"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/*_LVT_SS_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/*_RVT_SS_nldm_2*",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/*_SLVT_SS_nldm_2*"]
+
+[[corner]]
+name = "FF_shift"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/*_LVT_FF_nldm_2*", "$FLOW_HOME/platforms/asap7/lib/NLDM/*_RVT_FF_nldm_2*",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/*_SLVT_FF_nldm_2*"]
 
 # chain ends in the functional mode, a tenth of their own domain's cycle outside
 [[timing.port]]
@@ -36,12 +64,12 @@ modes = ["shift"]
 input_ns = [0.5, 2.0]
 output_ns = [0.0, 2.0]
 
-# lane partition
+# lane partition, timed by the lane's view of each corner's mode
 [[macro]]
 name = "ed_lane"
 lef = "build/ed_lane/ed_lane.lef"
 gds = "build/ed_lane/6_final.gds"
-lib = { slow = "build/ed_lane/ed_lane_SS.lib", typical = "build/ed_lane/ed_lane_TT.lib", fast = "build/ed_lane/ed_lane_FF.lib" }
+lib = { SS = "build/ed_lane/ed_lane_SS_func.lib", TT = "build/ed_lane/ed_lane_TT_func.lib", FF = "build/ed_lane/ed_lane_FF_func.lib", SS_shift = "build/ed_lane/ed_lane_SS_shift.lib", FF_shift = "build/ed_lane/ed_lane_FF_shift.lib" }
 
 # memories
 [[macro]]
