@@ -5,9 +5,13 @@ set tap_halo {1.08 0.54}
 # lanes, banks and ring
 set lane_master ed_lane
 set bank_memories {transition_ram interval_ram}
+# channel between the lanes' north edge and the bank memories, and gap between a bank's two memories
+set bank_channel 8.64
+set bank_memory_gap 4.32
 set bank_orientation MY
-set ring_lanes {3 4}
-set ring_columns {{u_ram_0 u_ram_1} {u_ram_2 u_ram_3}}
+# the ring's memories in facing pairs, each over the east part of a lane, west memory pins east and east memory
+# pins west
+set ring_pairs {3 {u_ram_0 u_ram_2} 4 {u_ram_1 u_ram_3}}
 set ring_orientations {MY R0}
 # The core-side registers read lane and bank data across the die in one cycle, so only the host side is held
 # in the north-west. Held there too, those reads missed setup by about 680 ps at placement, against 400 ps free.

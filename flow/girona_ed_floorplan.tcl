@@ -45,30 +45,38 @@ for {set lane 0} {$lane < $lane_count - 1} {incr lane} {
   puts $report [format "channel %d: %.3f um" $lane [expr {$x2 - $x1}]]
 }
 
-# bank memories stacked above the west part of each lane, pins facing east
+# bank memories stacked above the west part of each lane, pins facing east, over a channel along the lanes'
+# north pins
+# The memories block M1 to M4, and the nets between the lanes' pins and the top's logic run east and west just
+# above the lanes. With the memories 2.16 um above the lanes, those nets could cross a bank column only on M6 or
+# in that gap, where layout R5 left 41 of its 125 overflowing gcell edges at bank 3. The register reads cross the
+# columns between their two memories too, where 2.16 um left one edge over in the third outline of layout R6.
 # place_macro puts each memory's pins on the routing tracks, which the router needs to reach them. The upper
 # memory of each column otherwise stands 0.016 um off the M4 grid and its pins get no access point.
-set memory_y [expr {$lane_top + $macro_gap}]
+set memory_y [expr {$lane_top + $bank_channel}]
 set regfile_height [microns [[$db findMaster fakeregfile_64x64] getHeight]]
 foreach inst [get_cells -filter "ref_name == fakeregfile_64x64" *] {
   set name [get_full_name $inst]
   regexp {u_bank_([0-9]+)} $name -> lane
   set step [lsearch $bank_memories [lindex [regexp -inline {(transition|interval)_ram} $name] 0]]
-  set y [expr {$memory_y + $step * ($regfile_height + $macro_gap)}]
+  set y [expr {$memory_y + $step * ($regfile_height + $bank_memory_gap)}]
   place_macro -macro_name $name -location [list [dict get $lane_x $lane] $y] -orientation $bank_orientation
   puts $report [format "%-40s %s at %.3f %.3f" $name $bank_orientation {*}[lmap value [[$block findInst $name] getLocation] {microns $value}]]
 }
 
-# ring memories in two columns between the bank columns of its lanes, pins towards the ring logic between them
-lassign $ring_lanes west_lane east_lane
-set ring_from [expr {[dict get $lane_x $west_lane] + $bank_width + $macro_gap}]
-set ring_to [expr {[dict get $lane_x $east_lane] - $macro_gap - $ram_width}]
-foreach column $ring_columns orientation $ring_orientations x [list $ring_from $ring_to] {
-  foreach ram $column step {0 1} {
+# ring memories in facing pairs against the core's north edge, each pair between the bank columns of its lane and
+# the next, with the ring's logic between the two and below them
+# Stacked two high in two columns, as up to layout R5, the memories walled off the ring's logic between them from
+# the lanes and the register file's reads: their nets could cross the columns only on M6 and M7, and through a
+# 2.16 um gap between the memories of a column, where the first outline of layout R6 still overflowed.
+set ring_y [expr {$die_height - $core_margin - $ram_height}]
+dict for {lane rams} $ring_pairs {
+  set west_x [expr {[dict get $lane_x $lane] + $bank_width + $macro_gap}]
+  set east_x [expr {[dict get $lane_x [expr {$lane + 1}]] - $macro_gap - $ram_width}]
+  foreach ram $rams orientation $ring_orientations x [list $west_x $east_x] {
     set inst [get_cells -filter "ref_name == fakeram_256x64" *$ram*]
     set name [get_full_name $inst]
-    set y [expr {$memory_y + $step * ($ram_height + $macro_gap)}]
-    place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orientation
+    place_macro -macro_name $name -location [list [snap $x 0.054] $ring_y] -orientation $orientation
     puts $report [format "%-40s %s at %.3f %.3f" $name $orientation {*}[lmap value [[$block findInst $name] getLocation] {microns $value}]]
   }
 }

@@ -231,20 +231,30 @@ if {$level eq "ed_lane"} {
         }
       }
     } elseif {$master eq "fakeram_256x64"} {
-      foreach column $ring_columns orientation $ring_orientations {
-        foreach ram $column {
-          if {[string match *$ram* [$inst getName]] && [$inst getOrient] ne $orientation} {
+      # each facing pair between the bank columns of its lane and the next, west memory and east memory in their
+      # orientations
+      set placed 0
+      dict for {lane rams} $ring_pairs {
+        foreach ram $rams orientation $ring_orientations {
+          if {![string match *.$ram.* [$inst getName]]} {
+            continue
+          }
+          set placed 1
+          if {[$inst getOrient] ne $orientation} {
             fail "[$inst getName] is placed in [$inst getOrient], not $orientation"
+          }
+          set next [expr {$lane + 1}]
+          if {[dict exists $lane_boxes $lane] && [dict exists $lane_boxes $next]} {
+            set from [expr {[lindex [dict get $lane_boxes $lane] 0] + $bank_width}]
+            set to [lindex [dict get $lane_boxes $next] 0]
+            if {[lindex $box 0] < $from - 1e-6 || [lindex $box 2] > $to + 1e-6 || [lindex $box 1] < [lindex [dict get $lane_boxes $lane] 3]} {
+              fail "[$inst getName] is not above u_lane_$lane between the bank columns of lanes $lane and $next"
+            }
           }
         }
       }
-      lassign $ring_lanes west_lane east_lane
-      if {[dict exists $lane_boxes $west_lane] && [dict exists $lane_boxes $east_lane]} {
-        set from [expr {[lindex [dict get $lane_boxes $west_lane] 0] + $bank_width}]
-        set to [lindex [dict get $lane_boxes $east_lane] 0]
-        if {[lindex $box 0] < $from - 1e-6 || [lindex $box 2] > $to + 1e-6} {
-          fail "[$inst getName] is not between the bank columns of lanes $west_lane and $east_lane"
-        }
+      if {!$placed} {
+        fail "[$inst getName] belongs to no pair of the ring's memories"
       }
     }
   }
