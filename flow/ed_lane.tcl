@@ -5,6 +5,10 @@ set placed_growth 0.071
 set core_margin 0.54
 set placement_density 0.72
 
+# global routing: M6, the lane's top layer, holds no cell pin, so it keeps less of its capacity back for the
+# detailed router than the layers below; at 0.25 one M6 edge stayed over at layout R6
+set layer_adjustments {M6 0.15}
+
 # pin plan
 set receive_layer M5
 set control_layer M5

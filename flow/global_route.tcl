@@ -4,7 +4,12 @@ load_stage_corners 4_1_cts
 set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# every round against overflow that the router allows, not only while each round gains much: at layout R6 the
+# lane's rounds stopped with one edge over
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
 # repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
