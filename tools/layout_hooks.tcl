@@ -12,6 +12,11 @@ proc clean_route {} {
   finish_route
 }
 
+# extraction of the routed wires for the timer, which takes them at once rather than through a SPEF file
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
 # setup and hold repair on extracted wires, routed again after each round
 proc repair_routed {} {
   repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
