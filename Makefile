@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -302,9 +302,21 @@ ci-flow: layout
 	@$(MAKE) --no-print-directory flow-checks
 	@$(MAKE) --no-print-directory equiv
 
+# CI runs the two levels' benches and the flow side by side, each on its own share of the machine's cores, and
+# fails if any of the three fails
+CI_LANE_BENCH_CORES ?= 3
+CI_TOP_BENCH_CORES ?= 4
+
+ci-bench-ed_lane:
+	@$(SIGNOFF) run signoff/ed_lane.toml --only $(BENCH_CHECKS) -j $(CI_LANE_BENCH_CORES) \
+	  --out $(BUILD)/signoff-runs/ed_lane-bench
+
+ci-bench-girona_ed:
+	@$(SIGNOFF) run signoff/girona_ed.toml --only $(BENCH_CHECKS) -j $(CI_TOP_BENCH_CORES) \
+	  --out $(BUILD)/signoff-runs/girona_ed-bench
+
 ci:
-	@$(MAKE) --no-print-directory bench
-	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-ed_lane ci-bench-girona_ed ci-flow
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff-runs
