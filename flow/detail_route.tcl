@@ -7,7 +7,7 @@ detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1
 set remaining [clean_route]
 
 # last setup and hold misses, on extracted wires, with the port budgets' reference registers picked on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_modes
 repair_routed
 set remaining [clean_route]

@@ -4,7 +4,7 @@ load_stage_corners 5_2_route
 set_propagated_clock [all_clocks]
 
 # last misses on the full extraction, with the port budgets' reference registers picked on it
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_modes
 
 global_route -start_incremental
@@ -15,7 +15,7 @@ global_route -end_incremental
 detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
 set remaining [clean_route]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_modes
 set report [open $reports_dir/5_3_eco.rpt w]
 puts $report "router violations $remaining"

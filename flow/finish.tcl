@@ -18,7 +18,7 @@ write_sdc $results_dir/6_final.sdc
 write_layout_gds $results_dir/6_final.gds
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 write_spef $results_dir/6_final.spef
 read_modes
 
