@@ -19,9 +19,11 @@ set register_file_modules {u_ahb_slave u_bridge}
 set register_file_density 0.40
 
 # global routing: M6 and M7 hold no pin of a cell, a lane or a memory, so they keep less of their capacity back
-# for the detailed router than the layers below; at 0.25 two edges, at the lanes' north edge and beside bank 3's
-# memories, stayed over at layout R6
-set layer_adjustments {M6 0.15 M7 0.15}
+# for the detailed router than the layers below. Over the memories M6 is the only layer that runs east and west;
+# at 0.25 two edges, at the lanes' north edge and beside bank 3's memories, stayed over at layout R6, and at 0.15
+# one or two such edges came back with each new set of lane views (R7 and its trials), which the detailed router
+# closed each time.
+set layer_adjustments {M6 0.10 M7 0.10}
 
 # pin plan
 set port_layer_vertical M5
