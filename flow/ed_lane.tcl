@@ -28,7 +28,12 @@ set control_west_pins [concat cfg_enable cfg_pattern [bus_bits cfg_window_log2 5
 set control_east_pins [concat cmd_restart cmd_snapshot cmd_clear [bus_bits cmd_read_select 2] status_locked \
   [bus_bits status_choice 3] [bus_bits status_count 64]]
 
-set scan_input_pins [concat scan_clk scan_en test_mode [bus_bits scan_in 3]]
+# The block drives both clock pins from the core clock's trunk (DR-20), so scan_clk stands beside core_clk at the
+# north edge's centre. On the west edge, as up to layout R8, its 90 um wire from the trunk reached the pin with a
+# 173 ps slew in the block's sign-off, and shift-mode hold into the lanes' configuration pins failed there by up
+# to 4.9 ps, while the layout tools' own extraction saw that wire at a third of its delay.
+set clock_pins {core_clk scan_clk}
+set scan_input_pins [concat scan_en test_mode [bus_bits scan_in 3]]
 set scan_output_pins [bus_bits scan_out 3]
 
 # rows above the receive pins that hold the capture flops and their clock

@@ -55,12 +55,12 @@ set first [expr {$centre - $clock_index * $pitch}]
 set last [expr {$first + ([llength $receive_pins] - 1) * $pitch}]
 place_pin_row $receive_pins south $first $last $receive_layer
 
-# core pins north, core_clk at the centre
+# core pins north, core_clk at the centre and scan_clk beside it
 lassign $event_span event_from event_to
 place_pin_row $event_pins north $event_from $event_to $control_layer
 place_pin_row $control_west_pins north [expr {$event_to + 0.5}] [expr {$centre - 0.5}] $control_layer
-place_pin_row {core_clk} north $centre $centre $control_layer
-place_pin_row $control_east_pins north [expr {$centre + 0.5}] [expr {$die_width - $corner_clearance}] $control_layer
+place_pin_row $clock_pins north $centre [expr {$centre + 0.48}] $control_layer
+place_pin_row $control_east_pins north [expr {$centre + 1.0}] [expr {$die_width - $corner_clearance}] $control_layer
 
 # scan pins west and east
 set middle [expr {$die_height / 2.0}]

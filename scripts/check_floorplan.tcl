@@ -166,7 +166,7 @@ if {$level eq "ed_lane"} {
   # pins
   set centre [expr {$die_width / 2.0}]
   check_pin_row $receive_pins south
-  check_pin_row [concat $event_pins $control_west_pins core_clk $control_east_pins] north
+  check_pin_row [concat $event_pins $control_west_pins $clock_pins $control_east_pins] north
   check_pin_row $scan_input_pins west
   check_pin_row $scan_output_pins east
   foreach clock {fwd_clk core_clk} {
@@ -175,7 +175,7 @@ if {$level eq "ed_lane"} {
       fail [format "%s stands at x = %.3f um, not at the centre (%.3f um)" $clock $x $centre]
     }
   }
-  check_planned_ports [concat $receive_pins $event_pins $control_west_pins core_clk $control_east_pins \
+  check_planned_ports [concat $receive_pins $event_pins $control_west_pins $clock_pins $control_east_pins \
     $scan_input_pins $scan_output_pins]
 } else {
   # lanes in a row, R0, lane 0 west, with narrow channels under hard blockages
