@@ -7,7 +7,9 @@ budgets, running no flow, and each finding was shown by a failing case.
 DR-1 to DR-16 come from the review of the plan, and DR-17 to DR-19 from a
 second review of the same kind that also had the *Interface
 specification*. DR-20 was found by the flat timing of the first routed
-block and changes the plan's clocking, so it is listed here with the same
+block and changes the plan's clocking, DR-21 by the static-drop check of the
+routed block and DR-22 by the block's sign-off in shift mode; they change the
+plan's drop budget and the lane's pins, so they are listed here with the same
 columns.
 
 .. list-table::
@@ -225,3 +227,26 @@ columns.
      - The lanes take the output of the top's core clock mux on both clock
        pins, and the trunk starts at that mux under the core_clk pin.
      - ``make flat-timing`` in shift mode at SS and FF.
+   * - DR-21
+     - The block's register files drew their current through one node each,
+       and with the top's M7 straps 10.8 µm apart it ran up to 5 µm along
+       0.288 µm M6 straps to reach them: 2.19% of drop against the top's
+       1.5% after three grids (runs R3 and R5), while the lane used 0.42% of
+       its 1.5%.
+     - moderate
+     - The 3% budget is split 1.0% to the lane and 2.0% to the top, which
+       alone feeds the memories, and the memories' own grid carries M7
+       straps every 2.7 µm over each memory.
+     - Sign-off ir on both levels (runs R6 and R9).
+   * - DR-22
+     - Since DR-20 the block drives the lane's scan_clk pin from the trunk,
+       but that pin stayed on the lane's west edge, 90 µm of wire from the
+       trunk's tap. The block's sign-off read a 173 ps slew there and
+       shift-mode hold into the lanes' configuration pins 4.9 ps short on
+       three endpoints (run R8), which the layout's own extraction did not
+       show.
+     - moderate
+     - scan_clk stands beside core_clk at the centre of the lane's north
+       edge, on the trunk's short tap.
+     - The block's sign-off slack in shift mode at SS and FF (run R9), and
+       the floorplan check's pin order.

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Girona-ED is delivered to the chip as one hard block, ``girona_ed``, 705.888 x
-201.960 µm. It holds eight placements of the ``ed_lane`` partition
+Girona-ED is delivered to the chip as one hard block, ``girona_ed``, 702.432 x
+200.880 µm. It holds eight placements of the ``ed_lane`` partition
 and its 20 SRAM macros. The block is placed with its south edge towards the eight SerDes receivers, lane
 0 at the west, and its north edge towards the chip fabric and the core PLL.
 Its ports and registers are specified in the *Interface specification*, and
@@ -23,18 +23,21 @@ LEF       ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions 
                                       supply pins
 Pin order ``girona_ed``, ``ed_lane``  each pin's edge, layer and position, along each
                                       edge in order
-Liberty   ``girona_ed``, ``ed_lane``  timing model, one file per corner (SS, TT, FF),
-                                      each written with that corner alone loaded and
-                                      from constraints without set_driving_cell
+Liberty   ``girona_ed``, ``ed_lane``  timing model, one file per corner (SS, TT, FF) and
+                                      mode (func, shift), each written with that corner
+                                      alone loaded, from that mode's constraints without
+                                      set_driving_cell
 Netlist   ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
                                       stitched
 SPEF      ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
 SDC       ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
 ========= =========================== ====================================================
 
-The block's timing model is written from its functional constraints, like the
-lane's, and the model writer leaves out path exceptions with -through or -to,
-so it may be tighter than the block; no level above has read these views yet.
+The lane's shift views time the block's shift mode in the block's sign-off;
+its functional views time the functional mode there and both modes in the
+flow. The block's own views are written the same way, the model writer leaves
+out path exceptions with -through or -to, so a view may be tighter than the
+level it models, and no level above has read the block's views yet.
 
 The lane's views serve flat timing of the whole block, in which each of the
 eight placements reads the same lane netlist and parasitics. Figures that
@@ -51,8 +54,8 @@ FF     0.77 V  0 C          hold
 Lane abstract
 -------------
 
-``ed_lane`` is 75.6 x 103.68 µm and is placed eight times in orientation R0, lane
-``N`` with its south-west corner at x = 14.256 + 85.968N µm, y = 6.480 µm. It routes on M1 to M6, so the top and the chip may pass
+``ed_lane`` is 75.168 x 101.520 µm and is placed eight times in orientation R0, lane
+``N`` with its south-west corner at x = 14.256 + 85.536N µm, y = 6.480 µm. It routes on M1 to M6, so the top and the chip may pass
 over it on M7 and above. Its supply pins are on M6 and its signal
 pins on M4 and M5. The LEF gives every pin's position, and the order along
 each edge is as follows.
@@ -62,11 +65,11 @@ Edge  Pins, from west to east or from south to north                         Cou
 ===== ====================================================================== =====
 South rx_data[0] to rx_data[63], fwd_rst_n, fwd_clk, rx_valid, rx_data[64]    131
       to rx_data[127]
-North the event outputs (``event_*``) and cmd_bubble under the bank logic,    136
+North the event outputs (``event_*``) and cmd_bubble under the bank logic,    137
       the configuration inputs (``cfg_*``) and core_rst_n, core_clk at the
-      centre, then the other command inputs (``cmd_*``) and the status
-      outputs (``status_*``)
-West  scan_clk, scan_en, test_mode, scan_in[2:0]                              6
+      centre and scan_clk beside it, then the other command inputs
+      (``cmd_*``) and the status outputs (``status_*``)
+West  scan_en, test_mode, scan_in[2:0]                                        5
 East  scan_out[2:0]                                                           3
 ===== ====================================================================== =====
 
@@ -166,18 +169,19 @@ Power
 The supply pins are VDD and VSS, on the block's M9 grid. The top carries its
 grid on M8 and M9 down to M7 straps over the lanes, which meet the lanes' M6
 supply pins. The static drop on each rail is held within 3% of the supply,
-split as 1.5% in the lane and 1.5% in the top, because the drops of the two
-levels add. At TT, 0.70 V, that is 10.5 mV for each level. The 3% counts from
+split as 1.0% in the lane and 2.0% in the top, because the drops of the two
+levels add and the top alone feeds the memories. At TT, 0.70 V, that is 7 mV
+in the lane and 14 mV in the top; run R9 reads 0.54% and 1.93%. The 3% counts from
 the block's supply pins, so the chip grid's own drop to those pins comes on
 top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
-alike, is counted at 2 mW. The block is expected near 0.2 W, and the
+alike, is counted with 2 mW on top of its Liberty power. The block is expected near 0.2 W, and the
 measured figure comes from the workload activity at TT.
 
 Keep-out
 --------
 
 The 60 x 60 µm keep-out fills the block's north-east corner, the last 60 µm
-of its north and east edges (from x = 645.888 µm and y = 141.960 µm), and holds the core PLL and its loop filter. The block
+of its north and east edges (from x = 642.432 µm and y = 140.880 µm), and holds the core PLL and its loop filter. The block
 places no cells there and routes nothing below M6 across it. The
 core_clk pin stands on the north edge just west of it, so that the PLL output
 reaches the pin over a short wire.

@@ -117,7 +117,22 @@ Channels between lanes                         10 µm              10.368 µm
 ============================================== ================== ==========================
 
 Later RTL changes moved the synthesized counts to 29,571 (lane) and 29,914
-(top), which leaves the outline as it is.
+(top). At the RTL freeze the outline follows from the frozen lane's placed
+area instead of the allowance: 66% is the utilization after placement, with
+no further room. Layout R5 measured the placed growth over the synthesized
+area with scan flops at 7.1% (4,901.7 µm² over 4,576.8 µm²), which gives a
+core of 7,427 µm² and, at the least width that keeps the ring's memories
+and the 3.5 to 1 outline, a lane of 75.168 x 101.520 µm and a block of
+702.432 x 200.880 µm (goals of 7,650 µm² and 141,400 µm² on die_area_um2).
+
+============================================== ==========================
+Figure                                         RTL freeze (layout R9)
+============================================== ==========================
+Lane outline                                   75.168 x 101.520 µm, 7,631 µm²
+Lane utilization after placement               66.0%
+Block outline                                  702.432 x 200.880 µm, 141,104 µm²
+Channels between lanes                         10.368 µm
+============================================== ==========================
 
 Lane pipeline
 -------------
@@ -393,9 +408,11 @@ Bank width beside the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank stands above the west part of its lane. Its two 64x64 macros are
-stacked in one column, 8.36 µm wide and about 58 µm tall with their gaps, in
-orientation MY, so that their M4 pin edges face east into the bank logic
-beside them. A bank is then about 26 µm wide. Lane 7 ends 14 µm from the
+stacked in one column, 8.36 µm wide and about 60 µm tall with their 4.32 µm
+gap, in orientation MY, so that their M4 pin edges face east into the bank
+logic beside them. The column stands 8.64 µm above the lanes: the memories
+block M1 to M4, and the nets between the lanes' north pins and the top's
+logic run east and west in that channel. A bank is then about 26 µm wide. Lane 7 ends 14 µm from the
 east edge and the keep-out begins 60 µm from it, so between lane 7's west
 edge and the keep-out lie ``w`` + 14 - 60 = ``w`` - 46 µm for bank 7. At the
 least width of 72 µm that is exactly the bank's 26 µm, and in the
@@ -406,14 +423,19 @@ would need about 31 µm.
 Space above the lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ring's four 256x64 macros stand in two columns of two, between bank
-column 3 and the west edge of lane 4, near the stream pins. The west column
-is in orientation MY and the east column in R0, so that their pin edges face
-the ring logic between them. A column is 2 x 42 µm of macros with three
-2.16 µm gaps, 90.5 µm in all. With the first estimate the block leaves
-193 - 6.5 - 107 = 79.5 µm above the lanes, 11 µm short, and this is what
-widens the lane. In the starting outline there are 91 µm. The bank columns,
-about 58 µm tall, fit with room to spare. The register file sits at the
+The ring's four 256x64 macros were first planned in two columns of two,
+between bank column 3 and the west edge of lane 4, near the stream pins. A
+column is 2 x 42 µm of macros with three 2.16 µm gaps, 90.5 µm in all. With
+the first estimate the block leaves 193 - 6.5 - 107 = 79.5 µm above the
+lanes, 11 µm short, and this is what widens the lane; the outline keeps that
+room. Up to layout R5 the memories stood so, and the two columns walled the
+ring's logic off from the lanes and the register reads, whose nets then
+crowded the 2.16 µm gaps (125 overflowing gcell edges at global route). From
+layout R6 on they stand in two facing pairs against the north edge, one
+between the bank columns of lanes 3 and 4 and one between those of lanes 4
+and 5, each pair's west macro in MY and east macro in R0 with the ring's
+logic between and below them, which leaves the band above the lanes open
+from end to end below the pairs. The register file sits at the
 north-west near the AHB-Lite pins.
 
 The top's own 27,000 cells take about 3,700 µm² at the lane's mean cell size,
@@ -556,7 +578,7 @@ Event stream                    740.74 - 300 - 22.2 = 418.5 ps inside the block 
 Receive capture setup           1,204.70 - 480 - 36.1 - 60 = 628.6 ps less the flop's setup.
 Receive capture hold            150 ps plus data delay less clock insertion, at least 90 ps.
 Macro hold                      11 ps with the macros' clock 40 ps early.
-Static IR drop                  1.5% in the lane and 1.5% at the top, 3% in all.
+Static IR drop                  1.0% in the lane and 2.0% at the top, 3% in all.
 SLVT                            At most 32% of cells.
 =============================== ===================================================================
 
@@ -587,10 +609,13 @@ bank flip-flops covers it with 11 ps to spare. The paths into the macros lose
 the same 40 ps of setup, and the read path out of them gains it.
 
 The static drop on each rail is held within 3% of the supply. Because the
-drops of the two levels add, the lane takes 1.5% from its M6 pins to its
-cells and the top 1.5% from the block pins to its own cells and the lane
-pins. At the typical 0.70 V each share is 10.5 mV. Each macro is counted at
-2 mW for this analysis.
+drops of the two levels add, the lane takes 1.0% from its M6 pins to its
+cells and the top 2.0% from the block pins to its own cells, the memories and
+the lane pins. At the typical 0.70 V the shares are 7 mV and 14 mV. Each
+memory is counted with 2 mW on top of its Liberty power for this analysis.
+The first routed layouts gave 0.42% inside the lane and 2.19% at the top's
+register files, which sit at the top alone, so the split moved from an even
+1.5% each to this one; a lane cell still sees at most 3% in all.
 
 LVT is the default flavour and RVT serves where timing allows. SLVT is used
 in the capture tree, the core_clk trunk and wherever a path needs it, within

@@ -20,12 +20,23 @@ R3    929e8ce      girona_ed GDS     -4.9        -4.9       +10.2      164+     
 R4    88b235e      girona_ed GDS     +20.0       0          +7.4       164+     0    75,786, 54%           `First routed block`_
 R5    c06f9fb      ed_lane   GDS     +22.9       0          +10.3      0        0    4,902, 64%            `Closing both levels`_
 R5    246a777      girona_ed GDS     +65.7       0          +10.7      125      0    75,913, 54%           `Closing both levels`_
+R6    c60b672      ed_lane   GDS     not read    not read   not read   0        0    4,914, 66.04%         `Outline and drop`_
+R6    c60b672      girona_ed GDS     +48.0       0          -18.0      0        0    74,117, 53%           `Outline and drop`_
+R7    d008b96      ed_lane   GDS     +31.3       0          +12.3      0        0    4,915, 66.05%         `Outline and drop`_
+R7    d008b96      girona_ed GDS     not read    not read   not read   1        0    74,327, 53%           `Outline and drop`_
+R8    b00f103      girona_ed GDS     not read    not read   -4.9       0        0    74,332, 53%           `Outline and drop`_
+R9    8872ec5      ed_lane   GDS     +26.5       0          +10.6      0        0    4,949, 66.51%         `Outline and drop`_
+R9    8872ec5      girona_ed GDS     +50.3       0          +11.6      0 (1)    0    74,072, 53%           `Outline and drop`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
 Overflow is the count of overflowing gcell edges that global routing leaves; for R3 and R4 it is the
-lowest of several runs (164 to 605). The detailed router closed them on every run. The RTL freeze and the
-outline for the limits are recorded in `RTL freeze`_. Slack in the R5 rows is that of the whole sign-off.
+lowest of several runs (164 to 605); from R6 on it is the first route's, with the incremental route after
+repair in brackets where it differs. The detailed router closed them on every run. The RTL freeze and the
+outline for the limits are recorded in `RTL freeze`_. Slack in the R5, R7 (lane) and R9 rows is that of the
+whole sign-off; in R6 (block) of a sign-off run of timing, power and drop only, and in R8 of a whole sign-off
+stopped after its slack check failed. From R6 on the lane's utilization is the floorplan check's (cells and
+taps over the core).
 
 .. _First placement: first_placement.rst
 .. _Top register file reads: top_register_reads.rst
@@ -34,7 +45,8 @@ outline for the limits are recorded in `RTL freeze`_. Slack in the R5 rows is th
 .. _First routed block: top_route.rst
 .. _RTL freeze: rtl_freeze.rst
 .. _Closing both levels: closure.rst
+.. _Outline and drop: outline.rst
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
-run R5: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
+run R9: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.

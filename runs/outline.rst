@@ -1,0 +1,161 @@
+Outline, drop, routing and shift views (R6 to R9)
+=================================================
+
+Runs R6 to R9 take both levels to the outline that the specification's utilization gives, with the static-drop
+budget split 1.0% to the lane and 2.0% to the top. Each run is the flow at 8 threads (R9's block at 4); the
+steps between them each answer a finding on a run, in this order. Trials ran the block's stages from a copy of
+the same inputs and stop at global route unless the text says otherwise.
+
+Lane outline (R6)
+-----------------
+
+The floorplan had sized the lane's core from the synthesized area with a 10% allowance for the tree and
+repair, which left R5's routed lane at 64.1% of its core. It now takes the placed growth that R5 measured,
+7.1% over the synthesized area with scan flops (4,901.7 µm² over 4,576.8 µm²), and sizes the core for 66%
+(commit 6001768). The lane became 75.168 x 101.520 µm (7,631.1 µm², from 7,838.2 µm²) and the block
+702.432 x 200.880 µm (141,104 µm², from 142,561 µm²), both within their goals. The floorplan check now fails
+outside 66% +/- 0.5 on the routed lane: it rejected R5's 64.11% and passed R6 and R7 (66.04% and 66.05%).
+
+Global routing
+--------------
+
+R5 left 125 overflowing gcell edges at the block's global route, 99 of them around bank 3. The congestion
+report's nets were the register file's reads and the ring's logic: a third of the ring's logic sat west of
+its west memory column, with its nets to the memories' pins through that column's 2.16 µm gap, and every net
+between the lanes' north pins and the top's logic crossed the bank columns on M6 or in the 2.16 µm gap
+above the lanes. Trials on the R6 lane:
+
+====================================================================== ================= =================
+Trial                                                                  First route       After repair
+====================================================================== ================= =================
+R5 floorplan                                                           125               120
+Bank memories 8.64 µm above the lanes, ring columns against the        15                9
+north edge
+And the ring's logic fenced between its columns                        global route      stopped
+                                                                       refused: 4,080
+                                                                       nets across the
+                                                                       fence
+Ring memories in two facing pairs against the north edge (no fence)    2                 1
+And 4.32 µm between a bank's two memories                              0                 0
+Same floorplan, the R6 lane's final views                              2                 2
+Bank channel 10.8 µm                                                   1                 3
+M6 and M7 keeping back 0.15 of their capacity, not 0.25 (R6)           0                 0
+====================================================================== ================= =================
+
+The lane kept one M6 edge over at 0.25 (also with every congestion round the router allows), and none with
+0.15 on M6 (R6 on). With the R7 lane's views the block came back with one edge over a bank memory, where M6
+is the only layer that runs east and west. Trials on R7: the bank columns against the north edge left two
+edges, and a placement density of 0.50 two; M6 and M7 at 0.10 left none (R8, commit b00f103). On R9, with the
+lane's new pin order, the block's first route has no overflowing edge and the incremental route after repair
+one, at the lanes' north edge over lane 6 (capacity 15, use 16); a trial with the trunk's branch 1.08 µm higher
+left the same one edge. The detailed router left no marker on any of these layouts.
+
+Static drop
+-----------
+
+The drop check's current file on R5 showed the register file's 9.4 mW reaching its M4 pin stripes from the
+core's M7 straps at x = 14.14 and 24.94 µm along the 0.288 µm M6 straps: 1.4 to 2.1 mA over up to 5 µm, about
+6 mV of the 10.7 mV between the taps beside the memory and its node. The memories' own grid now carries M7
+straps every 2.7 µm over each memory, tied to M6 and M8 (commit 89a3a93). On R6 the block's drop check, with
+the lanes' power left out (their sign-off was being rerun), read 1.92% on VDD and 1.85% on VSS, both at
+u_bank_0's register files. The two pending rows went (commit 59e8484). With the lanes' power in, the whole
+sign-off of R9 reads 1.93% on VDD and 1.85% on VSS, 0.07 point under the top's share. The lane reads 0.40%
+and 0.54% on R9 against its 1.0%.
+
+Routed timing on unloaded wires (R7)
+------------------------------------
+
+On R6 the block's ECO stage read hold +8.5 ps, where the sign-off found shift-mode hold 18.0 ps short on 43
+endpoints at FF. The routed stages extracted the wires but timed without them: the place-and-route tool hands
+an extraction to the timer only through a SPEF file unless told otherwise. They now time on the extraction
+(commits 3536e44 and d008b96). On R7 the lane's ECO and final reports agree (+26.6 ps setup, +12.4 ps hold),
+and the lane's whole sign-off passed (setup +31.3 ps, hold +12.3 ps).
+
+Shift-mode hold into the lanes (R8, R9)
+---------------------------------------
+
+R8's block, with the lane's shift views in its sign-off, still missed shift-mode hold at FF_shift by 4.9 ps on
+three endpoints, from the register file into lane configuration pins:
+
+::
+
+  FAIL  slack  hold/shift/FF_shift: -0.004931 ns (at least 0), u_regs.cfg_lock_threshold[64]$_SDFFE_PP0P_/QN
+               to u_lane_4/cfg_lock_threshold[0]; 3 of 30864 endpoints miss, by 0.0101 ns in all
+
+The capture clock reached the lane's scan_clk pin on its west edge through 90 µm of wire from the trunk, with a
+173 ps slew and 57.7 ps of wire delay in the sign-off's extraction against 72 ps and 21.7 ps in the layout's
+own. A shift-only hold repair with the lanes linked to their shift views saw the path at +44 ps and found no
+hold violation. Moving scan_clk beside core_clk at the centre of the lane's north edge (commit 8872ec5, DR-22) put
+both on the trunk's short tap, and R9's block passed the slack check in both modes at every corner.
+
+The top's core_clk skew read 69.4 ps on R8 at SS (limit 60). A trial with the clock trees on M5 to M7 read
+60.9 ps on the R9 lane's views; the routed clock-tree repair took its one round back (a hold miss of 2 ps)
+and left 19 M6 spacing markers. R9, with the trees as they were, reads 44.1 ps.
+
+The R9 lane fills 66.51% of its core, 0.01 point over the band: the routed ECO padded 328 endpoints that met
+hold by less than the margin with 232 hold buffers (35 µm²), where R7's had padded fewer. At the 7,650 µm²
+goal the lane's core cannot take another row (7,651.4 µm²), so a placed area over 4,948.5 µm² fails one of
+the two. This stays open.
+
+Lane sign-off (R9)
+------------------
+
+::
+
+  PASS  slack        setup/func/SS 0.026465 ns; hold/func/FF 0.010585 ns
+  PASS  clocks       port_skew/func/SS/core_clk 2.3 ps (at most 37.0); fwd_clk 36.7 ps (at most 60.2);
+                     slew/func/TT 58.753 ps (at most 60)
+  PASS  ir           drop/VDD 0.39929 % (at most 1); drop/VSS 0.53871 %
+  PASS  goals        die_area_um2 7631.1 (at most 7650)
+  PASS  mutants      27 of 30, 18 of 20 in control logic
+  SIGNOFF PASS ed_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The clock slew at TT is 1.2 ps under its limit.
+
+Block sign-off (R9)
+-------------------
+
+With the lane's run above saying PASS on the same GDS and RTL, the block's whole sign-off on R9, with an empty
+pending list, passed every check and wrote both levels' rows to ``signoff.csv``:
+
+::
+
+  PASS  slack        37 of 37 items passed; setup/func/SS 0.050253 ns; hold 0.011587 ns, shift mode timed
+                     through the lanes' shift views at SS_shift and FF_shift
+  PASS  clocks       port_skew/func/SS/core_clk 6.0 ps (at most 37.0); slew/func/TT 30.7 ps (at most 60)
+  PASS  power        266.04 mW; each ed_lane counts with the 10.38 mW of its own run
+  PASS  ir           drop/VDD 1.9259 % (at most 2), 13.5 mV at u_bank_0.u_transition_ram.u_macro;
+                     drop/VSS 1.8496 %, 12.9 mV at u_bank_3.u_transition_ram.u_macro
+  PASS  goals        die_area_um2 141104.5 (at most 141400); bench_lane_symbols_per_cycle 48 (at least 48)
+  PASS  levels       ed_lane: build/signoff/ed_lane/report.json says PASS
+  PASS  routing, drc (258 rules), lvs, placement, macros, grid, electrical, corners, parasitics
+  PASS  mutants      30 of 30, 19 of 20 in control logic; coverage lines 98.6 %, branches 98.1 %
+  SIGNOFF PASS girona_ed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== =============== =============== ===============
+Figure                          R5              R6              R9
+=============================== =============== =============== ===============
+Lane die area                   7,838.2 µm²     7,631.1 µm²     7,631.1 µm²
+Lane utilization                64.11%          66.04%          66.51%
+Block die area                  142,561 µm²     141,104 µm²     141,104 µm²
+Block setup, func SS            +65.7 ps        +48.0 ps        +50.3 ps
+Block hold                      +10.7 ps        -18.0 ps        +11.6 ps
+Static drop, top, worst rail    2.19%           1.92% (*)       1.93%
+Global route overflow (edges)   125             0               0 (1 after
+                                                                repair)
+Top core_clk skew, SS (script)  49.5 ps         not run         44.1 ps
+=============================== =============== =============== ===============
+
+(*) without the lanes' power, whose own run was not in place.
+
+The project's own checks on R9
+------------------------------
+
+The skew script passes at SS, FF and TT in all eight lane placements: forwarded insertion 98.1 to 109.0 ps,
+spread 10.7 ps, data within 56.4 ps of its clock (limit 60); core_clk 460.7 to 529.5 ps from the block pin,
+238.4 ps within a lane, skew 44.1 ps in the top, 12.8 ps in each lane and 68.8 ps across the block. Flat
+timing passes in both modes at SS and FF (func setup +20.2 ps at SS, hold +10.6 ps at FF). SLVT is 17.9% of
+the lane's cells and 3.7% of the top's. The four-state reset simulation, equivalence and the floorplan check
+of the block pass; the lane's floorplan check fails on utilization (66.51%). The first scan flush of the block
+stopped on a simulator build whose generated headers were cut short; run again it passed all 30 chains, and
+the lane's three.

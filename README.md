@@ -10,54 +10,64 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-The lane is **signed off**: its whole sign-off on layout R5 prints SIGNOFF PASS. The block is **not signed
-off**: its whole sign-off on layout R5 passes every check but static IR drop, which stays open in
-`signoff/pending` (2.19% against 1.5% at the register files). Both levels build by make from a clean checkout
-to GDS with no router violation. The RTL is frozen at commit 1fc70e9 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Figures come from run R5, the flow of commit 246a777 (the lane's layout is the same from commit c06f9fb on),
-recorded in [runs/closure.rst](runs/closure.rst) and [runs/signoff.csv](runs/signoff.csv), unless a row names
-another run; [runs/index.rst](runs/index.rst) has the table of all runs.
+Both levels are **signed off** on layout R9 (commit 8872ec5): the lane's whole sign-off prints SIGNOFF PASS
+ed_lane and the block's, which reads the lane's pass on the same GDS and RTL, SIGNOFF PASS girona_ed, with an
+empty pending list and both die-area goals met. One of the project's own checks fails on that layout: the
+lane fills 66.51% of its core, 0.01 point over the 66% +/- 0.5 band (see What is open). Both levels build by
+make to GDS with no router violation. The RTL is frozen at commit 1fc70e9
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come from run R9, the flow of commit 8872ec5 on both
+levels, recorded in [runs/outline.rst](runs/outline.rst) and [runs/signoff.csv](runs/signoff.csv), unless a
+row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. These runs were made from
+the build folder as it stood; `make signoff` has not yet been run from a clean checkout of this commit.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +22.9 ps, top +65.7 ps | sign-off slack, R5 |
-| Hold, 8 ps uncertainty, SS, TT and FF, both modes | lane +10.3 ps, top +10.7 ps | sign-off slack, R5 |
-| Forwarded-clock budget: insertion at most 120 ps, spread at most 60 ps, data within 60 ps of its clock | 101.3 to 108.5 ps, 7.1 ps, 44.9 ps, in all eight lane placements at SS (FF and TT pass too) | skew script, R5 |
-| core_clk insertion at most 650 ps (380 ps in a lane) | 583.6 ps from the block pin, 246 ps within a lane | skew script, R5 |
-| core_clk skew at most 60 ps in a partition, 120 ps across the block | top 49.5 ps, lane 14.6 ps, block 59.4 ps | skew script, R5 |
-| AHB-Lite 1,250 ps and event stream 300 ps port delays | met in the top's sign-off slack, and in flat timing (func setup +18.5 ps at SS, hold +10.4 ps at FF) | sign-off and flat timing, R5 |
-| SLVT at most 32% of cells | lane 10.9%, top 6.4% | Vt check, R5 |
-| Lane utilization 66% | 64.1% after routing | sign-off, R5 |
-| Channels between partitions at most 12 um | 10.368 um | floorplan check |
-| Static IR drop within 3% per rail, 1.5% a level | lane 0.42%; top 2.19% at the register files (open) | sign-off ir, R5 |
+| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +26.5 ps, top +50.3 ps | sign-off slack, R9 |
+| Hold, 8 ps uncertainty, SS, TT and FF, both modes | lane +10.6 ps, top +11.6 ps (top's shift mode through the lanes' shift views) | sign-off slack, R9 |
+| Forwarded-clock budget: insertion at most 120 ps, spread at most 60 ps, data within 60 ps of its clock | 98.1 to 109.0 ps, 10.7 ps, 56.4 ps, in all eight lane placements at SS (FF and TT pass too) | skew script, R9 |
+| core_clk insertion at most 650 ps (380 ps in a lane) | 529.5 ps from the block pin, 238.4 ps within a lane | skew script, R9 |
+| core_clk skew at most 60 ps in a partition, 120 ps across the block | top 44.1 ps, lane 12.8 ps, block 68.8 ps | skew script, R9 |
+| AHB-Lite 1,250 ps and event stream 300 ps port delays | met in the top's sign-off slack, and in flat timing (func setup +20.2 ps at SS, hold +10.6 ps at FF) | sign-off and flat timing, R9 |
+| SLVT at most 32% of cells | lane 17.9%, top 3.7% | Vt check, R9 |
+| Lane utilization 66% (+/- 0.5 in the floorplan check) | 66.51% (open) | floorplan check and sign-off, R9 |
+| Die area at most 7,650 um2 (lane) and 141,400 um2 (block) | 7,631.1 um2 (75.168 x 101.520 um), 141,104.5 um2 (702.432 x 200.880 um) | sign-off goals, R9 |
+| Channels between partitions at most 12 um | 10.368 um | floorplan check, R9 |
+| Static IR drop within 3% per rail, 1.0% in the lane and 2.0% at the top | lane 0.54%; top 1.93% at the register files | sign-off ir, R9 |
+| Global routing with no overflow | lane 0; block 0 at the first route and 1 edge after repair's incremental route (open) | flow log, R9 |
 | Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`) | bench run +test=throughput |
-| Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,579 placed | sign-off size, R5 |
-| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R5 |
-| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R5 |
-| Power (no target) | lane 10.17 mW, block 264.9 mW in the workload run | sign-off power, R5 |
+| Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,747 placed | sign-off size, R9 |
+| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R9 |
+| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R9 |
+| Power (no target) | lane 10.38 mW, block 266.0 mW in the workload run | sign-off power, R9 |
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
 the hand-off views (`make handoff`: each level's GDS, DEF, netlist, SPEF, constraints, LEF abstract, pin order
-and a Liberty view per corner), with the lane's capture tree and the top's core_clk trunk built by hand. The
-lane's whole sign-off passes. The project's own checks run in `make signoff` and pass on R5: floorplan and scan
-targets, the SLVT share, the four-state reset simulation, the scan shift through every chain of both levels, the
-skew script, flat timing across the hierarchy in both modes at SS and FF, and equivalence of both levels' last
-netlists to the RTL. Each is seen to fail on a bad case in tests/cases. The SDC limits no clock slew, so no
-clock slew script is needed.
+and a Liberty view per corner and mode), with the lane's capture tree and the top's core_clk trunk built by
+hand. Both levels' whole sign-offs pass on R9, the block's timing its shift mode through the lane's shift
+views. The project's own checks run in `make signoff` and pass on R9 but for the lane's utilization: floorplan
+and scan targets of the block, the SLVT share, the four-state reset simulation, the scan shift through every
+chain of both levels, the skew script, flat timing across the hierarchy in both modes at SS and FF, and
+equivalence of both levels' last netlists to the RTL. Each is seen to fail on a bad case in tests/cases. The
+SDC limits no clock slew, so no clock slew script is needed.
 
 What is open:
-- The top's static drop (`signoff/pending`): 2.19% on VDD and 2.14% on VSS against 1.5%, at the register files'
-  one current node each, after three grids (memories on the core's straps 29 mV, own M5 straps at 2.16 um 17 mV,
-  M5 straps at 1.08 um with vias to M6 15.3 mV). The taps beside the worst memory read 4.6 mV and every standard
-  cell stays within 1.31%; what remains lies between the M5 straps, the memory's 0.096 um M4 pin stripes and its
-  one current node.
-- Global routing at the top leaves 125 overflowing gcell edges, 99 of them in one 50 um square at the centre
-  of the die, between the ring's memories, bank 3 and the trunk's centre; the detailed router closes them, but
-  the floorplan should let those nets pass.
-- The top's timing in shift mode is judged by its sign-off only as far as the lanes' timing views reach, since
-  those are written from the functional constraints; flat timing covers shift mode across the hierarchy.
+- The lane's utilization is 66.51% on R9, 0.01 point over the floorplan check's band. The routed ECO pads the
+  328 endpoints that meet hold by less than the 8 ps margin with 232 hold buffers (35 um2), and at the
+  7,650 um2 goal the lane's core takes no further row (7,651.4 um2), so the placed area must stay at or under
+  4,948.5 um2; R7's lane, with fewer narrow endpoints, filled 66.05%.
+- The block's global route has one overflowing gcell edge after repair's incremental route on R9 (the first
+  route has none), at the lanes' north edge over lane 6; earlier layouts left one or two such edges at bank
+  columns with each new set of lane views. The detailed router closes them.
+- The top's static drop has 0.07 point of margin (1.93% against 2.0%), at the register files.
+- `make signoff` from a clean checkout of the final commit has not been run; the figures above come from the
+  stages as they were built in turn, each stage rebuilt from its inputs' content.
+- The flow times shift mode through the lanes' functional arcs (the place-and-route session links a lane to
+  its first view; see tools/README.rst); only the block's sign-off reads the shift views.
+- The place-and-route tool's extraction reads some long thin wires lighter than the sign-off's (21.7 ps
+  against 57.7 ps on one clock wire on R8), so the flow's routed slack is an estimate of the sign-off's.
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
+- The lane's clock slew at TT is 58.8 ps against 60.
 
 ## Use
 
@@ -67,13 +77,13 @@ What is open:
     make pictures       # layout pictures of the routed levels
     make ci             # the test command
 
-`make ci` is what `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the flow at full size to GDS on both, the floorplan check (which must also reject its bad case),
-`signoff run --early` on each placed level, the sign-off's placement, macro, grid, routing, constraint and slack
-checks on each routed level against `signoff/pending`, and the equivalence check. A trial of `.ci/run` from a
-fresh clone of commit 246a777 with an empty HOME passed in 59 minutes on 15 cores, part of it beside other
-runs; that is over the half hour aimed at, mostly in the top's mutants (14 minutes) and the routed levels'
-sign-off gates.
+`make ci` is what `.ci/run` calls. It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
+on the lane (3 cores) and on the block (4 cores), and the flow at full size to GDS on both levels (8 threads)
+followed by the floorplan check on the routed levels (which must also reject its bad case), `signoff run
+--early` on each placed level, the sign-off's placement, macro, grid, routing, constraint and slack checks on
+each routed level against `signoff/pending`, and the equivalence check; it fails if any of the three fails.
+A trial of the earlier, one-after-the-other `.ci/run` from a fresh clone of commit 246a777 with an empty HOME
+passed in 59 minutes on 15 cores, part of it beside other runs.
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
