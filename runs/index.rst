@@ -27,6 +27,8 @@ R7    d008b96      girona_ed GDS     not read    not read   not read   1        
 R8    b00f103      girona_ed GDS     not read    not read   -4.9       0        0    74,332, 53%           `Outline and drop`_
 R9    8872ec5      ed_lane   GDS     +26.5       0          +10.6      0        0    4,949, 66.51%         `Outline and drop`_
 R9    8872ec5      girona_ed GDS     +50.3       0          +11.6      0 (1)    0    74,072, 53%           `Outline and drop`_
+R10   ea53e17      ed_lane   GDS     +31.0       0          +11.4      0        0    4,918, 65.73%         `Outline and drop`_
+R10   ea53e17      girona_ed GDS     not read    not read   not read   0        0    not read              `Outline and drop`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
@@ -35,7 +37,8 @@ lowest of several runs (164 to 605); from R6 on it is the first route's, with th
 repair in brackets where it differs. The detailed router closed them on every run. The RTL freeze and the
 outline for the limits are recorded in `RTL freeze`_. Slack in the R5, R7 (lane) and R9 rows is that of the
 whole sign-off; in R6 (block) of a sign-off run of timing, power and drop only, and in R8 of a whole sign-off
-stopped after its slack check failed. From R6 on the lane's utilization is the floorplan check's (cells and
+stopped after its slack check failed; R10's lane failed its whole sign-off on clock slew, and commit cedbd67
+takes the flow back to R9's. From R6 on the lane's utilization is the floorplan check's (cells and
 taps over the core).
 
 .. _First placement: first_placement.rst

@@ -148,6 +148,26 @@ Top core_clk skew, SS (script)  49.5 ps         not run         44.1 ps
 
 (*) without the lanes' power, whose own run was not in place.
 
+Lane outline again (R10)
+------------------------
+
+With 0.27 µm between the lane's core and its north and south edges, and the core taking the 374 rows that the
+7,650 µm² goal leaves room for (commit ea53e17), the routed lane filled 65.73% of its 7,481.4 µm² core, with
+the same 75.168 x 101.520 µm outline. Both levels reached global route with no overflowing edge, also after
+repair, and the project's own checks all passed on R10 (the skew script at SS, FF and TT, flat timing in both
+modes at SS and FF, the floorplan check of both levels, SLVT share, four-state reset, scan flush, equivalence).
+The lane's whole sign-off failed one check:
+
+::
+
+  FAIL  clocks       slew/func/TT: 64.525 ps (at most 60), u_fwd_reset_sync.stages[1]$_DFF_PN0_/CLK; 3 of 5092
+                     pins over (the same in shift mode)
+  SIGNOFF FAIL ed_lane (not signed off): 26 passed; failed: clocks
+
+R9 read 58.8 ps there. With no room left in the session for another pair of whole sign-offs, commit cedbd67
+takes the flow back to R9's floorplan. R10 shows that the utilization miss has a floorplan fix; the clock slew
+at the forwarded clock's reset synchronizer is what that fix needs next.
+
 The project's own checks on R9
 ------------------------------
 
@@ -159,3 +179,15 @@ the lane's cells and 3.7% of the top's. The four-state reset simulation, equival
 of the block pass; the lane's floorplan check fails on utilization (66.51%). The first scan flush of the block
 stopped on a simulator build whose generated headers were cut short; run again it passed all 30 chains, and
 the lane's three.
+
+A fresh clone of commit 1f84658 (whose flow is R9's) rebuilt both levels from nothing in the CI trial below,
+and its routed DEFs equal R9's byte for byte.
+
+CI trial
+--------
+
+``.ci/run`` on a fresh clone of commit 1f84658 with an empty HOME ran the two benches and the flow side by side
+and stopped after 18 minutes 39 seconds (exit 2): both levels' bench, coverage and mutant checks passed, both
+levels built to GDS, and the floorplan check failed on the lane's 66.51%, so the early sign-off, the sign-off
+gates and equivalence did not run in that trial.
+

@@ -17,8 +17,9 @@ lane fills 66.51% of its core, 0.01 point over the 66% +/- 0.5 band (see What is
 make to GDS with no router violation. The RTL is frozen at commit 1fc70e9
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come from run R9, the flow of commit 8872ec5 on both
 levels, recorded in [runs/outline.rst](runs/outline.rst) and [runs/signoff.csv](runs/signoff.csv), unless a
-row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. These runs were made from
-the build folder as it stood; `make signoff` has not yet been run from a clean checkout of this commit.
+row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. Later commits change no
+flow file but `tools/README.rst`'s notes; a fresh clone rebuilt both routed levels byte for byte equal to R9's,
+but `make signoff` as one command from a clean checkout has not yet been run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -55,7 +56,10 @@ What is open:
 - The lane's utilization is 66.51% on R9, 0.01 point over the floorplan check's band. The routed ECO pads the
   328 endpoints that meet hold by less than the 8 ps margin with 232 hold buffers (35 um2), and at the
   7,650 um2 goal the lane's core takes no further row (7,651.4 um2), so the placed area must stay at or under
-  4,948.5 um2; R7's lane, with fewer narrow endpoints, filled 66.05%.
+  4,948.5 um2; R7's lane, with fewer narrow endpoints, filled 66.05%. Run R10 kept 0.27 um from the lane's
+  north and south edges and took the 374 rows that the goal allows: 65.73%, and every own check passed, but
+  the lane's sign-off then failed clock slew at TT (64.5 ps against 60 on three pins of the forwarded clock's
+  reset synchronizer), so the flow is back at R9's floorplan. CI fails on this check until it is fixed.
 - The block's global route has one overflowing gcell edge after repair's incremental route on R9 (the first
   route has none), at the lanes' north edge over lane 6; earlier layouts left one or two such edges at bank
   columns with each new set of lane views. The detailed router closes them.
@@ -67,7 +71,7 @@ What is open:
 - The place-and-route tool's extraction reads some long thin wires lighter than the sign-off's (21.7 ps
   against 57.7 ps on one clock wire on R8), so the flow's routed slack is an estimate of the sign-off's.
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
-- The lane's clock slew at TT is 58.8 ps against 60.
+- The lane's clock slew at TT is 58.8 ps against 60 (64.5 ps in R10).
 
 ## Use
 
@@ -82,8 +86,10 @@ on the lane (3 cores) and on the block (4 cores), and the flow at full size to G
 followed by the floorplan check on the routed levels (which must also reject its bad case), `signoff run
 --early` on each placed level, the sign-off's placement, macro, grid, routing, constraint and slack checks on
 each routed level against `signoff/pending`, and the equivalence check; it fails if any of the three fails.
-A trial of the earlier, one-after-the-other `.ci/run` from a fresh clone of commit 246a777 with an empty HOME
-passed in 59 minutes on 15 cores, part of it beside other runs.
+A trial of `.ci/run` from a fresh clone of commit 1f84658 (R9's flow) with an empty HOME stopped after 18.6
+minutes with exit 2: the benches of both levels passed and both levels built, and the floorplan check failed
+on the lane's 66.51%, so the gates after it did not run. The last passing trial was of the earlier,
+one-after-the-other `.ci/run` on commit 246a777 (59 minutes).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
