@@ -166,7 +166,10 @@ The lane's whole sign-off failed one check:
 
 R9 read 58.8 ps there. With no room left in the session for another pair of whole sign-offs, commit cedbd67
 takes the flow back to R9's floorplan. R10 shows that the utilization miss has a floorplan fix; the clock slew
-at the forwarded clock's reset synchronizer is what that fix needs next.
+at the forwarded clock's reset synchronizer is what that fix needs next. A probe on R10's floorplan with the
+tree builder's sink-slew aim at 50 ps read the same 64.525 ps in the sign-off's clocks check: the three flops
+hang on the hand-built forwarded-clock column net fwd_column_clock_2 (132 pins, one BUFx16f), which the tree
+builder does not touch, so the fix belongs in the lane's hand-built forwarded tree.
 
 The project's own checks on R9
 ------------------------------
