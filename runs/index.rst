@@ -20,8 +20,8 @@ R3    929e8ce      girona_ed GDS     -4.9        -4.9       +10.2      164+     
 R4    88b235e      girona_ed GDS     +20.0       0          +7.4       164+     0    75,786, 54%           `First routed block`_
 R5    c06f9fb      ed_lane   GDS     +22.9       0          +10.3      0        0    4,902, 64%            `Closing both levels`_
 R5    246a777      girona_ed GDS     +65.7       0          +10.7      125      0    75,913, 54%           `Closing both levels`_
-R6    c60b672      ed_lane   GDS     not read    not read   not read   0        0    4,914, 66.04%         `Outline and drop`_
-R6    c60b672      girona_ed GDS     +48.0       0          -18.0      0        0    74,117, 53%           `Outline and drop`_
+R6    ec5d244      ed_lane   GDS     not read    not read   not read   0        0    4,914, 66.04%         `Outline and drop`_
+R6    ec5d244      girona_ed GDS     +48.0       0          -18.0      0        0    74,117, 53%           `Outline and drop`_
 R7    d008b96      ed_lane   GDS     +31.3       0          +12.3      0        0    4,915, 66.05%         `Outline and drop`_
 R7    d008b96      girona_ed GDS     not read    not read   not read   1        0    74,327, 53%           `Outline and drop`_
 R8    b00f103      girona_ed GDS     not read    not read   -4.9       0        0    74,332, 53%           `Outline and drop`_
