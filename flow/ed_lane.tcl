@@ -1,8 +1,12 @@
 set target_utilization 0.66
 # placed area over synthesized area with scan flops: the tree, timing repair and taps of the frozen lane, as
-# layout R5 measured it (4,901.7 um2 of cells and taps over 4,576.8 um2 synthesized with scan flops)
-set placed_growth 0.071
+# layout R9 measured it (4,949.2 um2 of cells and taps over 4,576.8 um2 synthesized with scan flops; R5 7.1%)
+set placed_growth 0.081
+# core margins: west and east, and south and north, where the pin rows stand at the die's edge
 set core_margin 0.54
+set core_margin_y 0.27
+# the die-area goal of the specification, which bounds the rows the core may take
+set die_area_goal 7650.0
 set placement_density 0.72
 
 # global routing: M6, the lane's top layer, holds no cell pin, so it keeps less of its capacity back for the

@@ -80,12 +80,47 @@ set fwd_tree_net [odb::dbNet_create $block fwd_tree_clock]
 [$tree_root findITerm A] connect $mux_net
 [$tree_root findITerm Y] connect $fwd_tree_net
 
-set by_x [lsort -real -index 0 [lmap iterm $tree_pins {
+# Sinks that the placer put far from the storage, such as the forwarded domain's reset synchronizer, would
+# stretch a column's net across the lane: on layout R10 two such flops sat 45 um above their column's driver and
+# read 64.5 ps of clock slew at TT against the 60 ps limit. They hang on a driver of their own instead.
+set stray_distance 20.0
+set sink_ys [lsort -real [lmap iterm $tree_pins {microns [lindex [[$iterm getInst] getLocation] 1]}]]
+set median_y [lindex $sink_ys [expr {[llength $sink_ys] / 2}]]
+set column_pins {}
+set stray_pins {}
+foreach iterm $tree_pins {
+  if {abs([microns [lindex [[$iterm getInst] getLocation] 1]] - $median_y) > $stray_distance} {
+    lappend stray_pins $iterm
+  } else {
+    lappend column_pins $iterm
+  }
+}
+set column_nets {}
+if {[llength $stray_pins] > 0} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $stray_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set count [llength $stray_pins]
+  set stray_driver [add_cell BUFx4_ASAP7_75t_SL fwd_stray_driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set stray_net [odb::dbNet_create $block fwd_stray_clock]
+  move_loads $stray_pins $stray_net
+  [$stray_driver findITerm A] connect $fwd_tree_net
+  [$stray_driver findITerm Y] connect $stray_net
+  lappend column_nets $stray_net
+  lappend fifo_clock_cells $stray_driver
+  puts [format "forwarded clock: %d sinks more than %.0f um from the median row (y %.2f um) on fwd_stray_clock: %s" \
+    $count $stray_distance $median_y [lmap iterm $stray_pins {[$iterm getInst] getName}]]
+}
+
+set by_x [lsort -real -index 0 [lmap iterm $column_pins {
   list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm
 }]]
 set column_count 8
 set per_column [expr {int(ceil(double([llength $by_x]) / $column_count))}]
-set column_nets {}
 for {set column 0} {$column < $column_count} {incr column} {
   set members [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
   set sum_x 0.0

@@ -25,8 +25,11 @@ set ring_height [expr {2 * $ram_height + 3 * $macro_gap}]
 set lane_width [expr {ceil(($bank_width - $side_margin + $keepout_size) / $x_grid) * $x_grid}]
 while 1 {
   set core_width [expr {$lane_width - 2 * $core_margin}]
-  set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-  set lane_height [expr {$core_height + 2 * $core_margin}]
+  # the rows that the target asks for, and no more than the die-area goal leaves room for
+  set target_rows [expr {int(ceil($core_target / $core_width / $row_height))}]
+  set goal_rows [expr {int(floor(($die_area_goal / $lane_width - 2 * $core_margin_y) / $row_height))}]
+  set core_height [expr {min($target_rows, $goal_rows) * $row_height}]
+  set lane_height [expr {$core_height + 2 * $core_margin_y}]
   set top_width [expr {2 * $side_margin + $lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
   set top_needed [expr {$port_strip + $lane_height + $ring_height}]
   if {$top_width / $outline_ratio >= $top_needed} {
@@ -38,11 +41,14 @@ set die_width $lane_width
 set die_height $lane_height
 puts $report [format "synthesized cell area %.1f um2, scan growth %.1f um2, placed growth %.1f%%" \
   $cell_area $scan_growth [expr {100 * $placed_growth}]]
-puts $report [format "core target %.1f um2 at %.0f%%, lane %.3f x %.3f um" \
-  $core_target [expr {100 * $target_utilization}] $die_width $die_height]
+puts $report [format "core target %.1f um2 at %.0f%%, lane %.3f x %.3f um, %d rows (%d for the target, %d within the goal)" \
+  $core_target [expr {100 * $target_utilization}] $die_width $die_height [expr {min($target_rows, $goal_rows)}] \
+  $target_rows $goal_rows]
+puts $report [format "expected utilization %.1f%%" \
+  [expr {100 * $target_utilization * $core_target / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -core_area [list $core_margin $core_margin_y [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin_y}]] \
   -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
@@ -72,9 +78,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # capture band
 # The capture flops, their port buffers and the capture clock cells keep to the rows just above the receive
 # pins, and no other cell stands there, so that one short driver serves the whole capture clock.
-set band_top [expr {$core_margin + $capture_band_rows * $row_height}]
+set band_top [expr {$core_margin_y + $capture_band_rows * $row_height}]
 set band [odb::dbRegion_create $block capture_band]
-odb::dbBox_create $band [dbu $core_margin] [dbu $core_margin] [dbu [expr {$die_width - $core_margin}]] [dbu $band_top]
+odb::dbBox_create $band [dbu $core_margin] [dbu $core_margin_y] [dbu [expr {$die_width - $core_margin}]] [dbu $band_top]
 $band setRegionType EXCLUSIVE
 set band_members 0
 foreach inst [$block getInsts] {
