@@ -94,10 +94,12 @@ columns.
      - serious
      - Only test_mode is set by case analysis in shift. scan_en is a timed
        input on scan_clk, and the gates take their test enable from it.
-     - Shift-mode timing in the whole sign-off: the lane passes setup and
-       hold in shift mode at SS, TT and FF (runs R2 and R5), and so does the
-       top (runs R3 and R5); flat timing in shift mode passes too (runs R3
-       and R5).
+     - The sign-off's ``slack`` check in shift mode, with scan_en timed to
+       the clock gates' test enables, on the lane at SS, TT and FF and on the
+       top at SS and FF through the lanes' shift views, and its
+       ``constrained`` check, with no unconstrained endpoint in shift mode
+       (run R9). ``make flat-timing`` in shift mode at SS and FF (runs R5
+       and R9).
    * - DR-8
      - An AHB write waits when core_rst_n asserts. The hclk half answers
        ERROR but its request still stands, so the write is performed after the
@@ -128,9 +130,10 @@ columns.
      - Each bank's macros stacked in one column facing east into its logic
        (about 26 µm wide), and 14 µm side margins, which leave 26 µm beside
        the keep-out.
-     - Top floorplan with the floorplan check, which holds the keep-out and
-       the tapped rows (run P3: bank 7 stands beside the keep-out and the check
-       passes).
+     - ``make check-floorplan`` on the top, which fails on a cell or row in
+       the keep-out, on a keep-out open to routing below M6, on a bank
+       memory outside the west part of its lane and on a cell with no tap
+       within reach (runs R9 and R10).
    * - DR-11
      - From a north-east core_clk pin to lane 0's pin is about 632 µm. On M6
        with LVT repeaters the trunk alone takes about 250 ps at SS, and with
@@ -139,9 +142,10 @@ columns.
      - A hand-built balanced trunk on double-width upper-layer wires with
        SLVT repeaters, and a split of about 300 ps in the lane and at most
        350 ps at the top.
-     - Skew script at SS on run R5: 296 to 311 ps from the block pin to the
-       lane pins, 583.6 ps to the latest register, 59.4 ps of skew across
-       the block (run R3: 292 ps, 552 ps and 57.0 ps).
+     - ``make skew`` at SS, FF and TT (run R9: core_clk 460.7 to 529.5 ps
+       from the block pin, 238.4 ps within a lane and 68.8 ps of skew
+       across the block). Run R5 read 296 to 311 ps from the block pin to
+       the lane pins.
    * - DR-12
      - The forwarded clock passes the port buffer (25 ps), the AO22 scan mux
        (41 ps) and a BUFx24 into 75 fF (51 ps), about 127 ps with wire in
@@ -150,9 +154,9 @@ columns.
      - serious
      - SLVT for those three cells (about 106 ps), the budget measured from
        the lane's partition pin, and each data bit delayed by like cells.
-     - Skew script on all eight lane placements at SS, TT and FF (runs R3
-       and R5): insertion 101.3 to 108.5 ps at SS, spread 7.1 ps, data
-       within 44.9 ps of its clock on R5.
+     - ``make skew`` on all eight lane placements at SS, FF and TT (run R9:
+       forwarded insertion 98.1 to 109.0 ps, spread 10.7 ps, data within
+       56.4 ps of its clock).
    * - DR-13
      - The reseed loop of state fan-out, four XOR levels, a seven-level
        detect, select fan-out, seed mux and pattern select takes about
@@ -162,15 +166,16 @@ columns.
      - Register the expected word and compute both candidate next words
        beside the detect, so that the loop is a flop, XOR, detect, fan-out
        and mux, about 560 ps.
-     - Lane placement at SS, with the loop's worst path in the run record
-       (run P3: +27.8 ps, the lane's worst path).
+     - The lane's sign-off ``slack`` check at SS, with propagated clocks and
+       extracted wires (run R9: +26.5 ps over the whole lane). At placement
+       the loop was the lane's worst path (run P3: +27.8 ps).
    * - DR-14
      - The event stream leaves 740.74 - 300 - 22.2 = 418.5 ps inside the
        block, not 440 ps, and AHB-Lite 1,175 ps, not 1,250 ps.
      - moderate
      - The plan's figures are corrected.
-     - Top port paths in the sign-off's slack check (runs R3 and R5) and in
-       flat timing (run R5).
+     - Top port paths in the sign-off's ``slack`` check and in
+       ``make flat-timing`` (run R9).
    * - DR-15
      - The macros' 50 ps hold, 55 ps with the typical-view derate, plus
        8 ps of uncertainty, against a 34 ps clock to output at FF, leaves
@@ -178,8 +183,9 @@ columns.
        that the top's estimate lacks.
      - moderate
      - Tap the macros' clock pins about 40 ps ahead of the bank flip-flops.
-     - Top hold at FF in the whole sign-off, +10.2 ps (run R3) and +10.7 ps
-       (run R5), with the memories' clock leaves moved two tree levels up.
+     - Top hold at FF in the sign-off's ``slack`` check, +11.6 ps (run R9)
+       and +10.7 ps (run R5), with the memories' clock leaves moved two tree
+       levels up.
    * - DR-16
      - A gearbox room test that leaves out the same cycle's output refuses a
        word at 80 symbols and falls below 48 symbols a cycle.
@@ -213,9 +219,12 @@ columns.
      - The stream and AHB-Lite budgets are specified against the clock phase
        of the port registers, whose insertion at each corner the hand-off
        constraints give, and the chip clocks its peers at that phase.
-     - *Interface specification*, section Block ports, *Integration
-       notes*, section Port timing, and the top port paths after the clock
-       tree (planned).
+     - The block's side by the sign-off's ``slack`` check and
+       ``make flat-timing``, which time the AHB-Lite and stream ports from
+       the port registers' mean clock arrival on the routed top (run R9).
+       Not covered: the insertion at each corner, which the table in the
+       *Integration notes*, section Port timing, does not give, and the
+       chip's clocking of its peers, which lies outside the block.
    * - DR-20
      - In shift mode the lanes took scan_clk on their own west pins, a net
        that the flow buffered as data with a chain of about 30 BUFx2 cells,
@@ -226,7 +235,8 @@ columns.
      - serious
      - The lanes take the output of the top's core clock mux on both clock
        pins, and the trunk starts at that mux under the core_clk pin.
-     - ``make flat-timing`` in shift mode at SS and FF.
+     - ``make flat-timing`` in shift mode at SS and FF (runs R3, R5 and
+       R9).
    * - DR-21
      - The block's register files drew their current through one node each,
        and with the top's M7 straps 10.8 µm apart it ran up to 5 µm along
@@ -237,7 +247,8 @@ columns.
      - The 3% budget is split 1.0% to the lane and 2.0% to the top, which
        alone feeds the memories, and the memories' own grid carries M7
        straps every 2.7 µm over each memory.
-     - Sign-off ir on both levels (runs R6 and R9).
+     - The sign-off's ``ir`` check on both levels (run R9). Run R6 checked
+       the top without the lanes' power.
    * - DR-22
      - Since DR-20 the block drives the lane's scan_clk pin from the trunk,
        but that pin stayed on the lane's west edge, 90 µm of wire from the
@@ -248,5 +259,6 @@ columns.
      - moderate
      - scan_clk stands beside core_clk at the centre of the lane's north
        edge, on the trunk's short tap.
-     - The block's sign-off slack in shift mode at SS and FF (run R9), and
-       the floorplan check's pin order.
+     - The top's sign-off ``slack`` check in shift mode at SS and FF and
+       its ``clocks`` check (run R9), and the lane's pin order in
+       ``make check-floorplan`` (run R10, with the pins as on R9).

@@ -7,7 +7,8 @@ or without Gray coding and 1/(1+D) mod 4 precoding, and keeps exact bit,
 bit-error and symbol-error counts, two histograms per lane and a time-stamped
 capture ring of 1,024 events. The host reaches it over AHB-Lite, and events
 can also leave on a 64-bit valid/ready stream. The block is built on ASAP7
-with a 1.35 GHz core clock, in about 323,000 placed cells and 20 SRAM macros.
+with a 1.35 GHz core clock, in about 300,000 standard cells and 20 SRAM
+macros.
 Its behaviour at the ports and registers is given in the *Interface
 specification*.
 
@@ -116,8 +117,26 @@ Block outline                                  674 x 193 µm       705.888 x 201
 Channels between lanes                         10 µm              10.368 µm
 ============================================== ================== ==========================
 
-Later RTL changes moved the synthesized counts to 29,571 (lane) and 29,914
-(top). At the RTL freeze the outline follows from the frozen lane's placed
+Later RTL changes moved the synthesized counts. The table below gives the
+cell counts of the frozen RTL at ``NUM_HYPOTHESES`` = 8 beside the estimates,
+after synthesis and after routing in layout R11. The synthesized counts are
+the standard cells in each level's synthesis report, at the top without its
+eight lanes and 20 macros. The routed counts are the standard cells in each
+level's final DEF, including the clock trees, port buffers and repair cells
+but no tap cells, fillers or decaps. Each routed lane also holds 1,124 tap
+cells (end caps included) and 26,625 fillers and decaps, and the top holds
+10,625 tap cells and 198,584 fillers and decaps.
+
+============================================== ========== ========= ===================
+Figure                                         Estimate   Synthesis Routed (layout R11)
+============================================== ========== ========= ===================
+Lane cells                                     37,000     29,571    32,712
+Top's own cells                                27,000     29,904    39,259
+Block cells, eight lanes and the top's own     323,000    266,472   300,955
+SRAM macros                                    20         20        20
+============================================== ========== ========= ===================
+
+At the RTL freeze the outline follows from the frozen lane's placed
 area instead of the allowance: 66% is the utilization after placement, with
 no further room. Layout R5 measured the placed growth over the synthesized
 area with scan flops at 7.1% (4,901.7 µm² over 4,576.8 µm²), which gives a
