@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -220,20 +220,72 @@ flat-timing: girona_ed-final
 	  echo "flat timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
 	fi; exit $$status
 
-# hand-off views of both levels: GDS, netlist, parasitics, DEF, the constraints of both modes, and each level's
-# abstract, pin order and Liberty per corner and mode
+# insertion at the port budgets' reference registers, and each mode's resolved constraints referred to the clock
+# pins with it, one corner and one mode a session
+insertion_command = CORNER=$(2) MODE=$(3) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) scripts/port_insertion.tcl \
+  > $(BUILD)/$(1)/logs/port_insertion_$(3)_$(2).log 2>&1
+insertion_inputs = scripts/port_insertion.tcl flow/settings.tcl tools/layout_hooks.tcl flow/$(1).tcl \
+  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_$(3).sdc \
+  $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/ed_lane_$(2)_$(3).lib)
+corner_constraints = $(foreach corner,$(view_corners),$(foreach mode,$(view_modes),$(BUILD)/$(1)/6_final_$(mode)_$(corner).sdc))
+
+define insertion
+$(foreach corner,$(view_corners),$(foreach mode,$(view_modes),
+$(call stage,$(1),port_insertion_$(mode)_$(corner),$(call insertion_inputs,$(1),$(corner),$(mode)),\
+  $(BUILD)/$(1)/6_final_$(mode)_$(corner).sdc $(BUILD)/$(1)/reports/port_insertion_$(mode)_$(corner).rpt,\
+  $(call insertion_command,$(1),$(corner),$(mode)),$(BUILD)/$(1)/logs/port_insertion_$(mode)_$(corner).log)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call insertion,$(level))))
+
+# the per-corner constraints of both levels, then the check's own bad case, constraints as resolved on another
+# layout whose reference registers this one lacks, which must fail
+port-insertion: $(foreach level,$(LEVELS),$(call corner_constraints,$(level)))
+	@constraints=$(BUILD)/girona_ed/reports/port_insertion_bad_case_input.sdc; \
+	log=$(BUILD)/girona_ed/logs/port_insertion_bad_case.log; \
+	sed 's/-reference_pin \[get_pins {/&missing_/' $(BUILD)/girona_ed/6_final_func.sdc > $$constraints; \
+	if RESOLVED_SDC=$$constraints LABEL=bad_case CORNER=SS LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/port_insertion.tcl \
+	    > $$log 2>&1; then \
+	  echo "port insertion passed its bad case"; exit 1; \
+	elif grep -q "^FAIL: reference pin missing_" $$log; then \
+	  echo "port insertion rejected its bad case"; \
+	else \
+	  echo "port insertion failed its bad case for another cause"; tail -n 5 $$log; exit 1; \
+	fi
+
+# hand-off views of both levels: GDS, DEF, netlist, the one SPEF, the abstract and pin order, a Liberty view per
+# corner and mode, and the constraints of both modes as resolved on the layout and referred to the clock pins at
+# each corner
 HANDOFF := $(BUILD)/handoff
+handoff_inputs = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) $(BUILD)/$(1)/$(1).lef \
+  $(BUILD)/$(1)/$(1)_pins.txt $(call level_views,$(1)) $(foreach mode,$(view_modes),$(BUILD)/$(1)/6_final_$(mode).sdc) \
+  $(call corner_constraints,$(1))
+handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).def $(1).v $(1)_all_corners.spef $(1).lef $(1)_pins.txt \
+  $(foreach mode,$(view_modes),$(1)_$(mode).sdc \
+    $(foreach corner,$(view_corners),$(1)_$(corner)_$(mode).lib $(1)_$(mode)_$(corner).sdc)))
 
-handoff: layout girona_ed-abstract
+# The kit's extraction rules have one corner, so one SPEF serves every timing corner.
+handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
+	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for kind in gds v spef def; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_pins.txt $(BUILD)/$$level/$${level}_*_func.lib \
-	    $(BUILD)/$$level/$${level}_*_shift.lib $(HANDOFF)/$$level/; \
+	  from=$(BUILD)/$$level; to=$(HANDOFF)/$$level; \
+	  mkdir -p $$to; \
+	  for kind in gds def v; do cp $$from/6_final.$$kind $$to/$$level.$$kind; done; \
+	  cp $$from/6_final.spef $$to/$${level}_all_corners.spef; \
+	  cp $$from/$$level.lef $$from/$${level}_pins.txt $$to/; \
+	  for mode in $(view_modes); do \
+	    cp $$from/6_final_$$mode.sdc $$to/$${level}_$$mode.sdc; \
+	    for corner in $(view_corners); do \
+	      cp $$from/$${level}_$${corner}_$$mode.lib $$to/; \
+	      cp $$from/6_final_$${mode}_$$corner.sdc $$to/$${level}_$${mode}_$$corner.sdc; \
+	    done; \
+	  done; \
 	done
-	@echo "hand-off views in $(HANDOFF)"
-
+	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
+	  [ -s $$view ] || { echo "missing hand-off view $$view"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
+	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"
 
 # four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail
 xprop_check = python3 scripts/xprop_check.py --sim "$(SIM)" --out $(BUILD)/xprop
