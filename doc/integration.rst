@@ -14,24 +14,47 @@ Deliverables
 Every view is rebuilt by make from a clean checkout, and ``make handoff``
 gathers them in ``build/handoff``.
 
-========= =========================== ====================================================
-View      Levels                      Contents
-========= =========================== ====================================================
-GDS       ``girona_ed``, ``ed_lane``  the whole layout, the top with the lanes merged
-DEF       ``girona_ed``, ``ed_lane``  the routed layout
-LEF       ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions and
-                                      supply pins
-Pin order ``girona_ed``, ``ed_lane``  each pin's edge, layer and position, along each
-                                      edge in order
-Liberty   ``girona_ed``, ``ed_lane``  timing model, one file per corner (SS, TT, FF) and
-                                      mode (func, shift), each written with that corner
-                                      alone loaded, from that mode's constraints without
-                                      set_driving_cell
-Netlist   ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
-                                      stitched
-SPEF      ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout
-SDC       ``girona_ed``, ``ed_lane``  constraints, one file per mode (func and shift)
-========= =========================== ====================================================
+========== =========================== ====================================================
+View       Levels                      Contents
+========== =========================== ====================================================
+GDS        ``girona_ed``, ``ed_lane``  the whole layout, the top with the lanes merged
+DEF        ``girona_ed``, ``ed_lane``  the routed layout
+LEF        ``girona_ed``, ``ed_lane``  abstract with outline, pins, obstructions and
+                                       supply pins
+Pin order  ``girona_ed``, ``ed_lane``  each pin's edge, layer and position, along each
+                                       edge in order
+Liberty    ``girona_ed``, ``ed_lane``  timing model, one file per corner (SS, TT, FF) and
+                                       mode (func, shift), each written with that corner
+                                       alone loaded, from that mode's constraints without
+                                       set_driving_cell
+Netlist    ``girona_ed``, ``ed_lane``  routed Verilog netlist, with the scan chains
+                                       stitched
+SPEF       ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layout, one
+                                       file for all three corners
+SDC        ``girona_ed``, ``ed_lane``  constraints as resolved on the layout, one file per
+                                       mode, with the port budgets counted from reference
+                                       registers
+Corner SDC ``girona_ed``, ``ed_lane``  the resolved constraints with the port budgets
+                                       counted from the clock pins, one file per mode and
+                                       corner
+========== =========================== ====================================================
+
+The files are named after the level, mode and corner, for example
+``girona_ed_func.sdc``, ``girona_ed_func_SS.sdc``, ``girona_ed_SS_func.lib``
+and ``girona_ed_all_corners.spef``. The ASAP7 kit has extraction rules for a
+single RC corner, so each level has one SPEF, which serves SS, TT and FF alike
+and is named for all corners to say so. Between the timing corners only the
+cells change, and the wires keep the kit's one set of values.
+
+The resolved constraints count the AHB-Lite, event-stream and scan port
+budgets from the clock arrival at a reference register inside the level
+(``-reference_pin``), as the level's sign-off times them. The corner SDC
+files count the same budgets from the clock pins instead. Each input delay
+has that corner's insertion at the reference register added and each output
+delay has it taken off, for -min and -max alike, and set_driving_cell names
+that corner's library. A first comment line gives the corner and the
+insertions. Port timing below gives the block's figures and how far the two
+forms differ.
 
 The lane's shift views time the block's shift mode in the block's sign-off;
 its functional views time the functional mode there and both modes in the
@@ -124,16 +147,42 @@ whatever the insertion. The chip must clock the peer registers of these
 ports, the fabric's AHB-Lite master and the stream's sink, at the phase of
 the block's port registers, which arrives later than the clock pin by the
 insertion in the table below. A peer clocked at the pin's phase loses that
-insertion from its budget and fails. The hand-off constraints give the same
-figures at each corner.
+insertion from its budget and fails.
 
-====== =================================== ===================================
-Corner core_clk at the stream registers    hclk at the AHB-Lite registers
-====== =================================== ===================================
-SS     from the clock tree run             from the clock tree run
-TT     from the clock tree run             from the clock tree run
-FF     from the clock tree run             from the clock tree run
-====== =================================== ===================================
+The constraints name one reference register per clock, the one nearest the
+mean arrival of that clock at the top's registers, and take its insertion
+midway between the early and the late arrival. The table gives that insertion
+on layout R11, with the least, mean and greatest insertion over the port
+registers, which are the registers directly behind the input ports and
+directly ahead of the output ports. The reference registers are
+``u_stream.stream_data[62]$_DFFE_PP_`` for core_clk and
+``u_bridge.request_address[11]$_DFFE_PP_`` for hclk. The figures are
+reported by ``scripts/port_insertion.tcl`` (``make port-insertion``), with one
+corner loaded in each session.
+
+====== ======== ========= ========= ======= ======= =======
+Corner Clock    Port      Reference Min     Mean    Max
+                registers register  (ps)    (ps)    (ps)
+                          (ps)
+====== ======== ========= ========= ======= ======= =======
+SS     core_clk 130       443.7     425.2   441.5   443.7
+SS     hclk     79        110.6     109.3   110.6   111.5
+TT     core_clk 130       332.2     318.7   330.2   332.2
+TT     hclk     79        81.8      81.0    81.8    82.6
+FF     core_clk 130       270.5     259.6   268.6   270.5
+FF     hclk     79        65.6      64.9    65.7    66.4
+====== ======== ========= ========= ======= ======= =======
+
+The corner SDC files carry these insertions. Because one figure serves both
+the early and the late paths, a port's slack against them differs from its
+slack against the resolved constraints by up to half the reference register's
+spread between early and late arrival. That is 30.8 ps for core_clk and 9.9 ps
+for hclk at SS, 22.6 ps and 6.9 ps at TT, and 18.0 ps and 5.4 ps at FF. Inputs
+gain that half spread. Outputs gain it less the clock reconvergence credit
+that the resolved form takes on the common clock path, which can make them
+lose up to the same amount. The script times both forms through twelve
+AHB-Lite and event-stream ports at each corner and fails where a slack moves
+by more than 0.01 ps away from that amount.
 
 In the constraints every input is driven by a BUFx4_ASAP7_75t_R and every
 output drives 5 fF.

@@ -43,8 +43,9 @@ but `make signoff` as one command from a clean checkout has not yet been run.
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
-the hand-off views (`make handoff`: each level's GDS, DEF, netlist, SPEF, constraints, LEF abstract, pin order
-and a Liberty view per corner and mode), with the lane's capture tree and the top's core_clk trunk built by
+the hand-off views (`make handoff`: each level's GDS, DEF, netlist, one SPEF for all corners, constraints as
+resolved and referred to the clock pins at each corner, LEF abstract, pin order and a Liberty view per corner and
+mode), with the lane's capture tree and the top's core_clk trunk built by
 hand. Both levels' whole sign-offs pass on R9, the block's timing its shift mode through the lane's shift
 views. The project's own checks run in `make signoff` and pass on R9 but for the lane's utilization: floorplan
 and scan targets of the block, the SLVT share, the four-state reset simulation, the scan shift through every
@@ -76,7 +77,8 @@ What is open:
 ## Use
 
     make layout         # both levels to GDS; build/ed_lane, build/girona_ed
-    make handoff        # each level's GDS, DEF, netlist, SPEF, SDC, LEF abstract, pin order and Liberty
+    make handoff        # each level's GDS, DEF, netlist, SPEF, SDC (also by corner), LEF abstract, pin order and Liberty
+    make port-insertion # clock insertion at the port budgets' reference registers, and the SDC by corner
     make signoff        # layout, the whole sign-off of both levels, then the project's own checks
     make pictures       # layout pictures of the routed levels
     make ci             # the test command
