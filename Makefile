@@ -84,7 +84,9 @@ endef
 view_corners := SS TT FF
 view_modes := func shift
 abstract_command = CORNER=$(2) MODE=$(3) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2)_$(3).log 2>&1
-abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1)_shift.sdc $(call level_inputs,$(1))
+# the top's views at TT also read the lanes' TT views, which its layout does not
+abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1)_shift.sdc $(call level_inputs,$(1)) \
+  $(if $(filter girona_ed,$(1)),$(foreach mode,$(view_modes),$(BUILD)/ed_lane/ed_lane_TT_$(mode).lib))
 level_views = $(foreach corner,$(view_corners),$(foreach mode,$(view_modes),$(BUILD)/$(1)/$(1)_$(corner)_$(mode).lib))
 
 define abstract
