@@ -1,29 +1,29 @@
 name,figure,value
 ed_lane,bench_lane_symbols_per_cycle,48
-ed_lane,cell_area_um2,4916.46
-ed_lane,core_area_um2,7441.4
+ed_lane,cell_area_um2,4894.01
+ed_lane,core_area_um2,7481.41
 ed_lane,die_area_um2,7631.06
 ed_lane,excepted_endpoints,484
 ed_lane,exceptions,10
-ed_lane,hold_slack_ns,0.010585
+ed_lane,hold_slack_ns,0.010615
 ed_lane,max_delays_ns,0.74074
 ed_lane,period_ns,0.74074
-ed_lane,power_mw,10.3798
-ed_lane,setup_slack_ns,0.026465
+ed_lane,power_mw,10.177
+ed_lane,setup_slack_ns,0.030557
 ed_lane,synth_cells,29571
 ed_lane,timed_endpoints,25713
-ed_lane,wire_length_um,171237
+ed_lane,wire_length_um,168555
 girona_ed,bench_lane_symbols_per_cycle,48
-girona_ed,cell_area_um2,6159.09
+girona_ed,cell_area_um2,6173.13
 girona_ed,core_area_um2,140130
 girona_ed,die_area_um2,141105
 girona_ed,excepted_endpoints,268
 girona_ed,exceptions,12
-girona_ed,hold_slack_ns,0.011587
+girona_ed,hold_slack_ns,0.011436
 girona_ed,max_delays_ns,4.44444
 girona_ed,period_ns,0.74074
-girona_ed,power_mw,266.044
-girona_ed,setup_slack_ns,0.050253
+girona_ed,power_mw,264.431
+girona_ed,setup_slack_ns,0.080088
 girona_ed,synth_cells,29904
 girona_ed,timed_endpoints,52703
-girona_ed,wire_length_um,444587
+girona_ed,wire_length_um,447598
