@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop scan-flush pictures clean FORCE
+.PHONY: all synth place layout handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,7 +142,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-vt xprop scan-flush skew flat-timing equiv; do \
+	for check in check-floorplan check-vt xprop event-latency scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -246,6 +246,18 @@ xprop: $(call check_files,v)
 	$(xprop_check) girona_ed --netlist $(BUILD)/girona_ed/$(CHECK_STAGE).v \
 	  --lane-netlist $(BUILD)/ed_lane/$(CHECK_STAGE).v || status=1; \
 	$(xprop_check) girona_ed --swap tests/cases/xprop_stream_unreset.sv --expect-unknown stream_valid || status=1; \
+	exit $$status
+
+# event-to-write latency and exact counting of the histogram banks on the RTL, under the bench's workload and its
+# directed runs of hits on one bin, and the check's two bad cases, which must fail: a bank that writes two cycles
+# later, and a bank without forwarding from the last write
+event_latency = python3 scripts/event_latency.py --sim "$(SIM)" --out $(BUILD)/event_latency
+
+event-latency:
+	@status=0; \
+	$(event_latency) --test workload --test errors --test clear || status=1; \
+	$(event_latency) --test workload --swap tests/cases/latency_bank_extra_stages.sv --expect over-limit || status=1; \
+	$(event_latency) --test errors --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	exit $$status
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share

@@ -35,6 +35,7 @@ but `make signoff` as one command from a clean checkout has not yet been run.
 | Channels between partitions at most 12 um | 10.368 um | floorplan check, R9 |
 | Static IR drop within 3% per rail, 1.0% in the lane and 2.0% at the top | lane 0.54%; top 1.93% at the register files | sign-off ir, R9 |
 | Global routing with no overflow | lane 0; block 0 at the first route and 1 edge after repair's incremental route (open) | flow log, R9 |
+| Event to bank write at most 6 core cycles, and hits on one bin at any spacing counted exactly | 5 cycles for each of the 1,537 bin events written in the workload, errors and clear runs; no wrong count in 3,074 macro writes, with hits at spacings 1 to 5 in the errors run and none in the workload | event latency check, RTL |
 | Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`) | bench run +test=throughput |
 | Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,747 placed | sign-off size, R9 |
 | Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R9 |
@@ -46,11 +47,12 @@ constraints of both modes, and the flow by make through clock trees, routing, a 
 the hand-off views (`make handoff`: each level's GDS, DEF, netlist, SPEF, constraints, LEF abstract, pin order
 and a Liberty view per corner and mode), with the lane's capture tree and the top's core_clk trunk built by
 hand. Both levels' whole sign-offs pass on R9, the block's timing its shift mode through the lane's shift
-views. The project's own checks run in `make signoff` and pass on R9 but for the lane's utilization: floorplan
-and scan targets of the block, the SLVT share, the four-state reset simulation, the scan shift through every
-chain of both levels, the skew script, flat timing across the hierarchy in both modes at SS and FF, and
-equivalence of both levels' last netlists to the RTL. Each is seen to fail on a bad case in tests/cases. The
-SDC limits no clock slew, so no clock slew script is needed.
+views. The project's own checks run in `make signoff` and pass on R9 but for the lane's utilization: floorplan and
+scan targets of the block, the SLVT share, the four-state reset simulation, the event-to-write latency and exact
+counting of the histogram banks on the RTL, the scan shift through every chain of both levels, the skew script,
+flat timing across the hierarchy in both modes at SS and FF, and equivalence of both levels' last netlists to the
+RTL. Each is seen to fail on a bad case in tests/cases. The SDC limits no clock slew, so no clock slew script is
+needed.
 
 What is open:
 - The lane's utilization is 66.51% on R9, 0.01 point over the floorplan check's band. The routed ECO pads the
@@ -110,4 +112,4 @@ the machine's OpenROAD flow installation.
 | designs/, signoff/ | sign-off design files, configurations, locked limits and the pending list |
 | doc/ | plan, interface specification, integration notes, review table |
 | runs/ | run table, run records, sign-off record and pictures |
-| tests/ | the four-state and scan testbenches, and the checks' bad cases in tests/cases/ |
+| tests/ | the four-state, event latency and scan testbenches, and the checks' bad cases in tests/cases/ |
