@@ -2547,6 +2547,7 @@ module girona_ed_tb;
 
     task test_resets();
       ahb_result_t result;
+      counter_set_t counts;
       bit [31:0] value;
       int transfer_cycles;
       int loss_index;
@@ -2583,12 +2584,17 @@ module girona_ed_tb;
       check_value(value[3:0], 4'hF, "lanes locked through hresetn");
 
       // one forwarded-side reset alone in mid-traffic
+      // The snapshot is commanded while fwd_rst_n_1 is held, so that it lands after the flush has frozen the
+      // counts and before the lane locks again and counts on, which the model follows only after the resync.
       loss_index = seen_events[1].size();
       windowed_action(1, ACTION_CAUSE, CAUSE_FLUSH, 0, gen_symbols[1], gen_symbols[1] + 24 * LINE_SYMBOLS, 1);
-      assert_reset(3, 20.0);
+      fork
+        assert_reset(3, 20.0);
+        lane_command(1, 4'b0001, 0);
+      join
       ahb_transfer(0, lane_address(1, OFFSET_CONFIG), 0, 3'd2, result);
       check(result.status == AHB_OKAY && result.data == lane_config[1], "lane access in the first cycle after fwd_rst_n_1");
-      read_counts(1, 0, 3'b000);
+      read_snapshot(1, 0, 3'b000, counts);
       wait_core(400);
       expect_relock(1, loss_index, "fwd_rst_n_1 alone");
       checkpoint(8'b0000_1101, 1, 0, "hresetn and fwd_rst_n_1 in mid-traffic");
