@@ -258,6 +258,7 @@ event-latency:
 	$(event_latency) --test workload --test errors --test clear || status=1; \
 	$(event_latency) --test workload --swap tests/cases/latency_bank_extra_stages.sv --expect over-limit || status=1; \
 	$(event_latency) --test errors --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
+	$(event_latency) --test workload --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	exit $$status
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share

@@ -20,8 +20,8 @@ DEPTH = 5
 BENCH_TOP = "event_latency_tb"
 BENCH_FILES = ("tests/latency/event_latency_monitor.sv", "tests/latency/event_latency_tb.sv")
 DEFAULT_TESTS = ("workload", "errors", "clear")
-# directed runs of hits on one bin, which must reach every spacing up to the bank's depth
-DIRECTED = {"errors": range(1, DEPTH + 1)}
+# runs whose hits on one bin must reach every spacing up to the bank's depth in both tables
+BACK_TO_BACK = ("workload", "errors")
 
 RESULT_LINE = re.compile(
     r"LATENCY (?:"
@@ -241,10 +241,12 @@ def main():
             print(f"event latency {name}: FAILED, the bench itself failed, log {log}")
             status = 1
             continue
-        missing = [spacing for spacing in DIRECTED.get(test, ()) if totals["either"][spacing - 1] == 0]
+        missing = [f"{table} at {', '.join(str(spacing) for spacing in spacings)}" for table, spacings in (
+            (table, [spacing for spacing in range(1, DEPTH + 1) if totals[table][spacing - 1] == 0])
+            for table in TABLES[:2] if test in BACK_TO_BACK) if spacings]
         if missing:
-            print(f"event latency {name}: FAILED, the directed run hit no bin back to back at spacing "
-                  f"{', '.join(str(spacing) for spacing in missing)}")
+            print(f"event latency {name}: FAILED, no back-to-back hits on one bin at some spacings: "
+                  f"{'; '.join(missing)}")
             status = 1
             continue
         if not any(totals["either"][:DEPTH]):

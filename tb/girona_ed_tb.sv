@@ -1414,6 +1414,37 @@ module girona_ed_tb;
       end
     endfunction
 
+    // runs of twelve hits on one bin at word steps of 1 to 4; at the line rate a lane checks about 0.82
+    // words a core cycle, so the steps give hits 1 to 5 cycles apart, while the earlier one is in flight
+    function void plan_bin_runs(int lane, int kind, longint first_word, int position, bit [1:0] delta,
+                                bit [5:0] target);
+      longint word = first_word;
+      for (int step = 1; step <= 4; step++) begin
+        add_rule(lane, kind, word, word + 11 * step, step, position, delta, target);
+        word += 12 * step + 16;
+      end
+    endfunction
+
+    // spacings in core cycles, from the records' time stamps, of a lane's hits on one bin at most 5 cycles
+    // after the bin's previous hit
+    function bit [5:0] bin_spacings(int lane, int table_index);
+      longint last [64];
+      bit [5:0] seen = 0;
+      foreach (last[bin])
+        last[bin] = -1000;
+      foreach (seen_events[lane][k]) begin
+        event_record_t record = seen_events[lane][k];
+        int bin = table_index == 0 ? record.bin : record.interval;
+        longint spacing = longint'(record.stamp) - last[bin];
+        if (record.kind != KIND_BIN)
+          continue;
+        if (spacing <= 5)
+          seen[spacing] = 1;
+        last[bin] = record.stamp;
+      end
+      return seen;
+    endfunction
+
 
     task wait_word(int lane, longint word);
       while (next_word(lane) < word)
@@ -1424,13 +1455,25 @@ module girona_ed_tb;
       int choices [LANES] = '{6, 4, 6, 2, 0, 7, 5, 1};
       bit patterns [LANES] = '{1, 1, 0, 1, 0, 1, 0, 1};
       int windows [LANES] = '{5, 4, 5, 4, 5, 4, 5, 5};
+      bit [5:0] spacings [2] = '{0, 0};
+      longint calm_first [4] = '{70, 600, 920, 1500};
+      longint calm_last [4] = '{390, 710, 1290, 1750};
       power_on(0);
       reg_write(ADDRESS_CONTROL, 32'h1);
       ready_percent = 92;
+
+      // Scattered errors pause on every lane during each burst below, because a burst takes most of the
+      // ring's bandwidth and an event of a second lane could be dropped.
       for (int lane = 0; lane < LANES; lane++) begin
         start_lane(lane, patterns[lane], choices[lane], 2'(lane), windows[lane]);
-        plan_scattered_errors(lane, 70, 1750, 250);
+        foreach (calm_first[n])
+          plan_scattered_errors(lane, calm_first[n], calm_last[n], 250);
       end
+
+      // bursts on one bin: weak 0 to 3 and 3 to 0 steps, then a periodic hit at one position
+      plan_bin_runs(1, RULE_PAIR, 400, 0, 2'd1, 6'b00_11_10);
+      plan_bin_runs(5, RULE_PAIR, 720, 0, 2'd1, 6'b11_00_01);
+      plan_bin_runs(6, RULE_EVERY, 1300, 31, 2'd3, 0);
       start_lanes('1);
 
       // snapshots and host reads while the lanes count
@@ -1447,6 +1490,15 @@ module girona_ed_tb;
       checkpoint('1, 1, -1, "end of workload");
       for (int lane = 0; lane < LANES; lane++)
         check_drops(lane, 0);
+
+      // hits on one bin at every spacing from 1 to 5 cycles in both tables
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        foreach (seen_events[lane])
+          spacings[table_index] |= bin_spacings(lane, table_index);
+        check(spacings[table_index][5:1] == 5'b11111,
+              $sformatf("workload: %s hits on one bin at spacings 1 to 5 not all reached (0b%05b)",
+                        table_index == 0 ? "transition" : "interval", spacings[table_index][5:1]));
+      end
     endtask
 
     task command_at_edge(int lane, bit [3:0] bits, longint hclk_edge);

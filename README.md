@@ -35,7 +35,7 @@ but `make signoff` as one command from a clean checkout has not yet been run.
 | Channels between partitions at most 12 um | 10.368 um | floorplan check, R9 |
 | Static IR drop within 3% per rail, 1.0% in the lane and 2.0% at the top | lane 0.54%; top 1.93% at the register files | sign-off ir, R9 |
 | Global routing with no overflow | lane 0; block 0 at the first route and 1 edge after repair's incremental route (open) | flow log, R9 |
-| Event to bank write at most 6 core cycles, and hits on one bin at any spacing counted exactly | 5 cycles for each of the 1,537 bin events written in the workload, errors and clear runs; no wrong count in 3,074 macro writes, with hits at spacings 1 to 5 in the errors run and none in the workload | event latency check, RTL |
+| Event to bank write at most 6 core cycles, and hits on one bin at any spacing counted exactly | 5 cycles for each of the 1,657 bin events written in the workload, errors and clear runs; no wrong count in 3,314 macro writes, with hits on one bin at spacings 1 to 5 in both tables in the workload and errors runs | event latency check, RTL |
 | Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`) | bench run +test=throughput |
 | Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,747 placed | sign-off size, R9 |
 | Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R9 |
