@@ -221,10 +221,12 @@ columns.
        constraints give, and the chip clocks its peers at that phase.
      - The block's side by the sign-off's ``slack`` check and
        ``make flat-timing``, which time the AHB-Lite and stream ports from
-       the port registers' mean clock arrival on the routed top (run R9).
-       Not covered: the insertion at each corner, which the table in the
-       *Integration notes*, section Port timing, does not give, and the
-       chip's clocking of its peers, which lies outside the block.
+       the port registers' mean clock arrival on the routed top (runs R9
+       and R11). ``make port-insertion`` gives the insertion at SS, TT and
+       FF (run R11, in the *Integration notes*, section Port timing) and
+       writes the hand-off constraints referred to the clock pins at each
+       corner. Not covered: the chip's clocking of its peers, which lies
+       outside the block.
    * - DR-20
      - In shift mode the lanes took scan_clk on their own west pins, a net
        that the flow buffered as data with a chain of about 30 BUFx2 cells,
@@ -260,5 +262,5 @@ columns.
      - scan_clk stands beside core_clk at the centre of the lane's north
        edge, on the trunk's short tap.
      - The top's sign-off ``slack`` check in shift mode at SS and FF and
-       its ``clocks`` check (run R9), and the lane's pin order in
-       ``make check-floorplan`` (run R10, with the pins as on R9).
+       its ``clocks`` check (runs R9 and R11), and the lane's pin order in
+       ``make check-floorplan`` (runs R10 and R11).

@@ -220,7 +220,7 @@ grid on M8 and M9 down to M7 straps over the lanes, which meet the lanes' M6
 supply pins. The static drop on each rail is held within 3% of the supply,
 split as 1.0% in the lane and 2.0% in the top, because the drops of the two
 levels add and the top alone feeds the memories. At TT, 0.70 V, that is 7 mV
-in the lane and 14 mV in the top; run R9 reads 0.54% and 1.93%. The 3% counts from
+in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%. The 3% counts from
 the block's supply pins, so the chip grid's own drop to those pins comes on
 top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
 alike, is counted with 2 mW on top of its Liberty power. The block is expected near 0.2 W, and the

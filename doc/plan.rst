@@ -578,28 +578,43 @@ Budgets
 All budgets are at SS (0.63 V, 100 C) with 5% OCV and the uncertainties of
 the clock table, and hold is also checked at FF.
 
-=============================== ===================================================================
-Path                            Budget
-=============================== ===================================================================
-Reseed loop                     The cycle less setup uncertainty is 740.74 - 22.2 = 718.5 ps, which
-                                at a 5% derate allows 684 ps of delay. The expected-word flop, XOR,
-                                more-than-four detect, decision fan-out and 96-bit mux take about
-                                560 ps with the strongest LVT cells, which leaves about 124 ps for
-                                wires, setup and skew. Each hypothesis is therefore placed as one
-                                cluster.
-Macro read                      218 ps with its 10% derate (240 ps), the forwarding mux and setup
-                                take about 330 ps of the 718.5 ps.
-Bank increment                  The 64-bit increment and forwarding mux take about 520 ps.
-Lane to top                     One cycle of wire from a lane's output flop to a top input flop.
-Event to bank write             Five cycles of the six allowed.
-AHB-Lite                        2,500 - 1,250 - 75 = 1,175 ps inside the block in each direction.
-Event stream                    740.74 - 300 - 22.2 = 418.5 ps inside the block in each direction.
-Receive capture setup           1,204.70 - 480 - 36.1 - 60 = 628.6 ps less the flop's setup.
-Receive capture hold            150 ps plus data delay less clock insertion, at least 90 ps.
-Macro hold                      11 ps with the macros' clock 40 ps early.
-Static IR drop                  1.0% in the lane and 2.0% at the top, 3% in all.
-SLVT                            At most 32% of cells.
-=============================== ===================================================================
+=================== ================================================ ==============================================
+Path                Budget                                           Measured on layout R11
+=================== ================================================ ==============================================
+Reseed loop         The cycle less setup uncertainty is 740.74 -     +34.4 ps of slack at SS from
+                    22.2 = 718.5 ps, which at a 5% derate allows     u_checker.g_unit[0].u_hypothesis.expected[29]
+                    684 ps of delay. The expected-word flop, XOR,    to expected[48], the worst of the loop in the
+                    more-than-four detect, decision fan-out and      lane's sign-off, and the same in all eight
+                    96-bit mux take about 560 ps with the strongest  placements because the loop lies inside the
+                    LVT cells, which leaves about 124 ps for wires,  partition
+                    setup and skew. Each hypothesis is therefore
+                    placed as one cluster.
+Macro read          218 ps with its 10% derate (240 ps), the         within the block's setup slack of +80.1 ps
+                    forwarding mux and setup take about 330 ps of    at SS (sign-off)
+                    the 718.5 ps.
+Bank increment      The 64-bit increment and forwarding mux take     within the block's setup slack of +80.1 ps
+                    about 520 ps.                                    at SS (sign-off)
+Lane to top         One cycle of wire from a lane's output flop to   within the block's setup slack (sign-off) and
+                    a top input flop.                                flat timing, +24.6 ps at SS
+Event to bank write Five cycles of the six allowed.                  5 cycles for every one of the 1,657 bin
+                                                                     events of the workload, errors and clear runs
+                                                                     (event latency check, RTL)
+AHB-Lite            2,500 - 1,250 - 75 = 1,175 ps inside the block   met in the block's sign-off and in flat timing
+                    in each direction.
+Event stream        740.74 - 300 - 22.2 = 418.5 ps inside the        met in the block's sign-off and in flat timing
+                    block in each direction.
+Receive capture     1,204.70 - 480 - 36.1 - 60 = 628.6 ps less the   met in the lane's sign-off
+setup               flop's setup.
+Receive capture     150 ps plus data delay less clock insertion, at  124.4 ps at FF, worst in lane 7 at rx_data[54]
+hold                least 90 ps.                                     (data 25.6 ps ahead of its clock), 124.5 to
+                                                                     124.6 ps in the other seven placements (skew
+                                                                     script)
+Macro hold          11 ps with the macros' clock 40 ps early.        memory clock pins 49.7 ps ahead of the top's
+                                                                     registers on average at SS (skew script),
+                                                                     hold met in the block's sign-off
+Static IR drop      1.0% in the lane and 2.0% at the top, 3% in all. lane 0.45%, top 1.93% (sign-off ir)
+SLVT                At most 32% of cells.                            lane 8.1%, top 2.5% (Vt check)
+=================== ================================================ ==============================================
 
 The AHB-Lite and event-stream budgets count from the clock phase of the
 block's port registers, not from the clock pin (*Interface specification*,

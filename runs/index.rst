@@ -29,16 +29,18 @@ R9    8872ec5      ed_lane   GDS     +26.5       0          +10.6      0        
 R9    8872ec5      girona_ed GDS     +50.3       0          +11.6      0 (1)    0    74,072, 53%           `Outline and drop`_
 R10   ea53e17      ed_lane   GDS     +31.0       0          +11.4      0        0    4,918, 65.73%         `Outline and drop`_
 R10   ea53e17      girona_ed GDS     not read    not read   not read   0        0    not read              `Outline and drop`_
+R11   0029d6d      ed_lane   GDS     +30.6       0          +10.6      1        0    4,927, 65.85%         `Outline and drop`_
+R11   0029d6d      girona_ed GDS     +80.1       0          +11.4      0 (1)    0    74,086, 53%           `Outline and drop`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
 Overflow is the count of overflowing gcell edges that global routing leaves; for R3 and R4 it is the
 lowest of several runs (164 to 605); from R6 on it is the first route's, with the incremental route after
 repair in brackets where it differs. The detailed router closed them on every run. The RTL freeze and the
-outline for the limits are recorded in `RTL freeze`_. Slack in the R5, R7 (lane) and R9 rows is that of the
+outline for the limits are recorded in `RTL freeze`_. Slack in the R5, R7 (lane), R9 and R11 rows is that of the
 whole sign-off; in R6 (block) of a sign-off run of timing, power and drop only, and in R8 of a whole sign-off
 stopped after its slack check failed; R10's lane failed its whole sign-off on clock slew, and commit cedbd67
-takes the flow back to R9's. From R6 on the lane's utilization is the floorplan check's (cells and
+took the flow back to R9's until R11 (commit 0029d6d) brought R10's floorplan back with a fix for that slew. From R6 on the lane's utilization is the floorplan check's (cells and
 taps over the core).
 
 .. _First placement: first_placement.rst
@@ -51,5 +53,5 @@ taps over the core).
 .. _Outline and drop: outline.rst
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
-run R9: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
+run R11: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.

@@ -1,7 +1,7 @@
-Outline, drop, routing and shift views (R6 to R9)
-=================================================
+Outline, drop, routing and shift views (R6 to R11)
+==================================================
 
-Runs R6 to R9 take both levels to the outline that the specification's utilization gives, with the static-drop
+Runs R6 to R11 take both levels to the outline that the specification's utilization gives, with the static-drop
 budget split 1.0% to the lane and 2.0% to the top. Each run is the flow at 8 threads (R9's block at 4); the
 steps between them each answer a finding on a run, in this order. Trials ran the block's stages from a copy of
 the same inputs and stop at global route unless the text says otherwise.
@@ -170,6 +170,86 @@ at the forwarded clock's reset synchronizer is what that fix needs next. A probe
 tree builder's sink-slew aim at 50 ps read the same 64.525 ps in the sign-off's clocks check: the three flops
 hang on the hand-built forwarded-clock column net fwd_column_clock_2 (132 pins, one BUFx16f), which the tree
 builder does not touch, so the fix belongs in the lane's hand-built forwarded tree.
+
+Forwarded-clock strays and the final outline (R11)
+--------------------------------------------------
+
+The flow of R11 (commit 0029d6d) takes R10's floorplan back and hangs the forwarded tree's stray sinks on a
+driver of their own. On R10 the placer had put the forwarded domain's reset synchronizer 45 µm above the
+storage, so its two flops widened one column net of 132 pins (one BUFx16f at the column's centre of gravity)
+from about 17 µm to 51 µm in height. Sinks more than 20 µm from the median row of the forwarded tree's sinks
+now get a BUFx4 of their own at their centre; on R11 these are exactly the two synchronizer flops. The lane's
+clocks check, run alone on R11, passed all 13 items.
+
+Both levels were then rebuilt and signed off whole on R11, each with ``--record``. The lane:
+
+::
+
+  PASS  slack        setup/func/SS 0.030557 ns; hold 0.010615 ns
+  PASS  clocks       13 of 13 items passed
+  PASS  goals        die_area_um2 7631.1 (at most 7650)
+  PASS  mutants      survivors 1, 5, 8 (all) and 101, 104 (control)
+  SIGNOFF PASS ed_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The block, with the lane's run above saying PASS on the same GDS and RTL:
+
+::
+
+  PASS  slack        37 of 37 items passed; setup/func/SS 0.080088 ns; hold 0.011436 ns
+  PASS  clocks       11 of 11 items passed
+  PASS  power        264.43 mW; each ed_lane counts with the 10.18 mW of its own run
+  PASS  ir           VDD 1.93 %, 13.5 mV; VSS 1.85 %, 12.9 mV (at most 2)
+  PASS  goals        die_area_um2 141104.5 (at most 141400); bench_lane_symbols_per_cycle 48
+  PASS  levels       ed_lane: build/signoff/ed_lane/report.json says PASS
+  PASS  routing, drc, lvs, placement, macros, grid, electrical, corners, parasitics, crossings
+  PASS  mutants      30 of 30, 19 of 20 in control logic; coverage lines 98.6 %, branches 98.1 %
+  SIGNOFF PASS girona_ed: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks all pass on R11: the floorplan check of both levels, the SLVT share (lane 8.1%, top
+2.5%), the four-state reset simulation of both levels' RTL and netlists, the scan flush through all 30 chains
+of the block and the lane's three, the skew script at SS, FF and TT in all eight lane placements, flat timing
+in both modes at SS and FF, equivalence, and the port insertion at each corner; each rejected its bad case.
+
+=============================== =============== =============== ===============
+Figure                          R9              R10             R11
+=============================== =============== =============== ===============
+Lane utilization                66.51%          65.73%          65.85%
+Lane setup, func SS             +26.5 ps        +31.0 ps        +30.6 ps
+Lane hold                       +10.6 ps        +11.4 ps        +10.6 ps
+Lane clock slew, TT             58.8 ps         64.5 ps         passed
+Block setup, func SS            +50.3 ps        not run         +80.1 ps
+Block hold                      +11.6 ps        not run         +11.4 ps
+Static drop, top, worst rail    1.93%           not run         1.93%
+Block power, workload           266.0 mW        not run         264.4 mW
+Global route overflow (edges)   lane 0, block   lane 0, block   lane 1, block
+                                0 (1 after      0 (0)           0 (1 after
+                                repair)                         repair)
+=============================== =============== =============== ===============
+
+The lane's floorplan check reads 65.85% (4,926.8 µm² of cells and taps over the 7,481.4 µm² core). Global
+routing leaves one gcell edge of the lane over its adjusted capacity by one track at the first route, which the
+router reports as having free tracks, and the detailed router closes it with no violation. The block's first
+route ends with no overflow, and the incremental route after repair leaves one edge over by one track in the
+channel above lane 6, as on R9.
+
+Three trials on R11 (in a separate worktree, not committed) aimed at the flow's fidelity and the last
+overflowing edges:
+
+=================================================== ============================================ ============
+Trial                                               Result                                       Kept
+=================================================== ============================================ ============
+Cut-layer resistance (the kit's via estimates) set  the routed lane's SPEF and database came out  no
+on the technology's via layers before extraction    byte for byte equal to R11's, so the layout
+                                                    tool's extraction does not read them
+The whole die routed once more after repair         block 0 edges after repair, but its routed   no
+                                                    setup fell from +76.6 ps to +30.2 ps in the
+                                                    finish report (186 hold buffers in the ECO
+                                                    against 53); the lane still 1 edge
+Lane M2 keeps back 0.20 of its capacity in place    2 edges at the lane's first route, routed    no
+of 0.25                                             setup +20.4 ps against +24.6 ps
+=================================================== ============================================ ============
+
+The global-route overflow is therefore left as R11 has it, listed as open.
 
 The project's own checks on R9
 ------------------------------

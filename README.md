@@ -10,71 +10,71 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-Both levels are **signed off** on layout R9 (commit 8872ec5): the lane's whole sign-off prints SIGNOFF PASS
-ed_lane and the block's, which reads the lane's pass on the same GDS and RTL, SIGNOFF PASS girona_ed, with an
-empty pending list and both die-area goals met. One of the project's own checks fails on that layout: the
-lane fills 66.51% of its core, 0.01 point over the 66% +/- 0.5 band (see What is open). Both levels build by
-make to GDS with no router violation. The RTL is frozen at commit 1fc70e9
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come from run R9, the flow of commit 8872ec5 on both
-levels, recorded in [runs/outline.rst](runs/outline.rst) and [runs/signoff.csv](runs/signoff.csv), unless a
-row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. Later commits change no
-flow file but `tools/README.rst`'s notes; a fresh clone rebuilt both routed levels byte for byte equal to R9's,
-but `make signoff` as one command from a clean checkout has not yet been run.
+Both levels are **signed off** on layout R11, the flow of commit 0029d6d: the lane's whole sign-off prints
+SIGNOFF PASS ed_lane and the block's, which reads the lane's pass on the same GDS and RTL, SIGNOFF PASS
+girona_ed, with an empty pending list and both die-area goals met. Every one of the project's own checks passes
+on that layout. The RTL is frozen at commit 1fc70e9 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come
+from run R11, recorded in [runs/outline.rst](runs/outline.rst) and [runs/signoff.csv](runs/signoff.csv), unless a
+row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. Later commits change no flow
+or constraint file; they add the hand-off targets, the event latency check and the workload's back-to-back hits
+on one bin (whose power figures were recorded again by the sign-off's power check). `make signoff` as one command from a clean checkout has not yet been run on these commits.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +26.5 ps, top +50.3 ps | sign-off slack, R9 |
-| Hold, 8 ps uncertainty, SS, TT and FF, both modes | lane +10.6 ps, top +11.6 ps (top's shift mode through the lanes' shift views) | sign-off slack, R9 |
-| Forwarded-clock budget: insertion at most 120 ps, spread at most 60 ps, data within 60 ps of its clock | 98.1 to 109.0 ps, 10.7 ps, 56.4 ps, in all eight lane placements at SS (FF and TT pass too) | skew script, R9 |
-| core_clk insertion at most 650 ps (380 ps in a lane) | 529.5 ps from the block pin, 238.4 ps within a lane | skew script, R9 |
-| core_clk skew at most 60 ps in a partition, 120 ps across the block | top 44.1 ps, lane 12.8 ps, block 68.8 ps | skew script, R9 |
-| AHB-Lite 1,250 ps and event stream 300 ps port delays | met in the top's sign-off slack, and in flat timing (func setup +20.2 ps at SS, hold +10.6 ps at FF) | sign-off and flat timing, R9 |
-| SLVT at most 32% of cells | lane 17.9%, top 3.7% | Vt check, R9 |
-| Lane utilization 66% (+/- 0.5 in the floorplan check) | 66.51% (open) | floorplan check and sign-off, R9 |
-| Die area at most 7,650 um2 (lane) and 141,400 um2 (block) | 7,631.1 um2 (75.168 x 101.520 um), 141,104.5 um2 (702.432 x 200.880 um) | sign-off goals, R9 |
-| Channels between partitions at most 12 um | 10.368 um | floorplan check, R9 |
-| Static IR drop within 3% per rail, 1.0% in the lane and 2.0% at the top | lane 0.54%; top 1.93% at the register files | sign-off ir, R9 |
-| Global routing with no overflow | lane 0; block 0 at the first route and 1 edge after repair's incremental route (open) | flow log, R9 |
+| Core clock 1.35 GHz at SS, 5% OCV, 3% setup uncertainty | lane setup +30.6 ps, top +80.1 ps | sign-off slack, R11 |
+| Hold, 8 ps uncertainty, SS, TT and FF, both modes | lane +10.6 ps, top +11.4 ps (top's shift mode through the lanes' shift views) | sign-off slack, R11 |
+| Forwarded-clock budget: insertion at most 120 ps, spread at most 60 ps, data within 60 ps of its clock | 97.8 to 108.6 ps, 10.5 ps, 42.6 ps, in all eight lane placements at SS (FF and TT pass too) | skew script, R11 |
+| Receive capture hold margin (150 ps plus data delay less clock insertion) at FF | 124.4 ps, lane 7 at rx_data[54]; 124.5 to 124.6 ps in the other placements | skew script, R11 |
+| Reseed loop in one cycle at SS | +34.4 ps, u_checker.g_unit[0].u_hypothesis.expected[29] to expected[48] | lane sign-off slack, R11 |
+| core_clk insertion at most 650 ps (380 ps in a lane) | 527.9 ps from the block pin, 232.6 ps within a lane | skew script, R11 |
+| core_clk skew at most 60 ps in a partition, 120 ps across the block | top 50.3 ps, lane 15.7 ps, block 78.8 ps | skew script, R11 |
+| Clock slew at most 60 ps | lane 57.7 ps, top 29.8 ps | sign-off clocks, R11 |
+| AHB-Lite 1,250 ps and event stream 300 ps port delays | met in the top's sign-off slack, and in flat timing (func setup +24.6 ps at SS, hold +11.6 ps at FF) | sign-off and flat timing, R11 |
+| Port insertion given per corner | core_clk at the stream registers 443.7 / 332.2 / 270.5 ps, hclk at the AHB-Lite registers 110.7 / 81.8 / 65.6 ps (SS / TT / FF) | port insertion, R11 |
+| SLVT at most 32% of cells | lane 8.1%, top 2.5% | Vt check, R11 |
+| Lane utilization 66% (+/- 0.5 in the floorplan check) | 65.85% (4,926.8 um2 of cells and taps over a 7,481.4 um2 core) | floorplan check, R11 |
+| Die area at most 7,650 um2 (lane) and 141,400 um2 (block) | 7,631.1 um2 (75.168 x 101.520 um), 141,104.5 um2 (702.432 x 200.880 um) | sign-off goals, R11 |
+| Channels between partitions at most 12 um | 10.368 um | floorplan check, R11 |
+| Static IR drop within 3% per rail, 1.0% in the lane and 2.0% at the top | lane 0.45%; top 1.93% at the register files | sign-off ir, R11 |
+| Global routing with no overflow | lane 1 edge over its adjusted capacity by one track at the first route; block 0 at the first route and 1 edge after repair's incremental route (open) | flow log, R11 |
 | Event to bank write at most 6 core cycles, and hits on one bin at any spacing counted exactly | 5 cycles for each of the 1,657 bin events written in the workload, errors and clear runs; no wrong count in 3,314 macro writes, with hits on one bin at spacings 1 to 5 in both tables in the workload and errors runs | event latency check, RTL |
 | Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`) | bench run +test=throughput |
-| Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,747 placed | sign-off size, R9 |
-| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R9 |
-| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R9 |
-| Power (no target) | lane 10.38 mW, block 266.0 mW in the workload run | sign-off power, R9 |
+| Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,712 placed | sign-off size, R11 |
+| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R11 |
+| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R11 |
+| Power (no target) | lane 10.18 mW, block 264.4 mW in the workload run before its bursts on one bin | sign-off power, R11 |
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
 the hand-off views (`make handoff`: each level's GDS, DEF, netlist, one SPEF for all corners, constraints as
 resolved and referred to the clock pins at each corner, LEF abstract, pin order and a Liberty view per corner and
-mode), with the lane's capture tree and the top's core_clk trunk built by
-hand. Both levels' whole sign-offs pass on R9, the block's timing its shift mode through the lane's shift
-views. The project's own checks run in `make signoff` and pass on R9 but for the lane's utilization: floorplan and
-scan targets of the block, the SLVT share, the four-state reset simulation, the event-to-write latency and exact
-counting of the histogram banks on the RTL, the scan shift through every chain of both levels, the skew script,
-flat timing across the hierarchy in both modes at SS and FF, and equivalence of both levels' last netlists to the
-RTL. Each is seen to fail on a bad case in tests/cases. The SDC limits no clock slew, so no clock slew script is
-needed.
+mode), with the lane's capture tree and the top's core_clk trunk built by hand. Both levels' whole sign-offs
+pass on R11, the block's timing its shift mode through the lane's shift views. The project's own checks run in
+`make signoff` and pass on R11: floorplan and scan targets of both levels, the SLVT share, the four-state reset
+simulation, the event-to-write latency and exact counting of the histogram banks on the RTL, the scan shift
+through every chain of both levels, the skew script, flat timing across the hierarchy in both modes at SS and
+FF, and equivalence of both levels' last netlists to the RTL. Each is seen to fail on a bad case in tests/cases.
 
 What is open:
-- The lane's utilization is 66.51% on R9, 0.01 point over the floorplan check's band. The routed ECO pads the
-  328 endpoints that meet hold by less than the 8 ps margin with 232 hold buffers (35 um2), and at the
-  7,650 um2 goal the lane's core takes no further row (7,651.4 um2), so the placed area must stay at or under
-  4,948.5 um2; R7's lane, with fewer narrow endpoints, filled 66.05%. Run R10 kept 0.27 um from the lane's
-  north and south edges and took the 374 rows that the goal allows: 65.73%, and every own check passed, but
-  the lane's sign-off then failed clock slew at TT (64.5 ps against 60 on three pins of the forwarded clock's
-  reset synchronizer), so the flow is back at R9's floorplan. CI fails on this check until it is fixed.
-- The block's global route has one overflowing gcell edge after repair's incremental route on R9 (the first
-  route has none), at the lanes' north edge over lane 6; earlier layouts left one or two such edges at bank
-  columns with each new set of lane views. The detailed router closes them.
-- The top's static drop has 0.07 point of margin (1.93% against 2.0%), at the register files.
-- `make signoff` from a clean checkout of the final commit has not been run; the figures above come from the
-  stages as they were built in turn, each stage rebuilt from its inputs' content.
+- Global routing leaves one gcell edge over its adjusted capacity: the lane's at its first route, and the
+  block's after repair's incremental route, in the channel above lane 6 (its first route has none). The router
+  reports free tracks on each, and the detailed router closes them with no violation. R10 had none on either
+  level; three trials on R11 (via resistance for extraction, a whole second route after repair, less capacity
+  kept back on the lane's M2) did not remove them without a cost in slack (runs/outline.rst).
+- The top's static drop has 0.07 point of margin (1.93% against 2.0%), at the register files; the lane's clock
+  slew at TT is 57.7 ps against 60.
 - The flow times shift mode through the lanes' functional arcs (the place-and-route session links a lane to
   its first view; see tools/README.rst); only the block's sign-off reads the shift views.
 - The place-and-route tool's extraction reads some long thin wires lighter than the sign-off's (21.7 ps
-  against 57.7 ps on one clock wire on R8), so the flow's routed slack is an estimate of the sign-off's.
+  against 57.7 ps on one clock wire on R8), and it does not read via resistance set on the technology's cut
+  layers, so the flow's routed slack is an estimate of the sign-off's.
+- The hand-off constraints referred to the clock pins take the insertion midway between early and late, so
+  their slack at the AHB-Lite and stream ports differs from the resolved constraints' by up to 30.8 ps at SS
+  (the port insertion check measures and bounds it); the resolved constraints are the reference.
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
-- The lane's clock slew at TT is 58.8 ps against 60 (64.5 ps in R10).
+- The bench's runs take 36 to 72 s together depending on the machine's load, over the 40 s after which the
+  sign-off notes that gate simulation and mutants slow down.
+- Release 1.0 has not been run.
 
 ## Use
 
