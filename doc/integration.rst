@@ -74,6 +74,27 @@ TT     0.70 V  25 C         power and static IR drop
 FF     0.77 V  0 C          hold
 ====== ======= ============ =============================================
 
+Block pins
+----------
+
+The signal pins are on M5 along the south and north edges and on M4 along the
+west edge, and the east edge has none. Positions are those of the pin order
+file of layout R11, measured from the block's south-west corner.
+
+===== ======================================================================= ====== =====================
+Edge  Pins, from west to east or from south to north                          Count  x or y (µm)
+===== ======================================================================= ====== =====================
+South for each lane N from 0 to 7, under lane N's own receive pins:           1,048  16.236 to 686.172,
+      rx_data_N[0] to rx_data_N[63], fwd_rst_n_N, fwd_clk_N, rx_valid_N,             lane N's group from
+      rx_data_N[64] to rx_data_N[127]                                                16.236 + 85.536N
+North hclk, hresetn, hsel, haddr[15:0], htrans[1:0], hwrite, hsize[2:0],       160    19.980 to 139.980
+      hwdata[31:0], hready, hrdata[31:0], hreadyout, hresp
+North stream_valid, stream_ready, stream_data[63:0]                                   318.204 to 384.204
+North core_rst_n and core_clk, just west of the keep-out                              636.444 and 638.412
+West  scan_clk, scan_en, test_mode, scan_in[0] to scan_in[29], scan_out[0]     63     10.476 to 103.980
+      to scan_out[29]
+===== ======================================================================= ====== =====================
+
 Lane abstract
 -------------
 
@@ -210,7 +231,22 @@ scan_in[29:0] and scan_out[29:0], on the west edge. Each chain stays in one
 clock domain. The assignment of chains to lanes and domains is given in the
 *Interface specification*, section Block ports. The chains are stitched by
 location in the layout, so their lengths and order are those of the routed
-netlist, and every flip-flop in them inverts its data.
+netlist, and every flip-flop in them inverts its data. On layout R11 the
+chains are as follows, as the scan flush shifted them.
+
+============================== ============ ====================== ========== ===============
+Chains                         Domain       Route                  Flip-flops Out after shift
+============================== ============ ====================== ========== ===============
+3N, for lane N from 0 to 7     fwd_clk_N    lane N's chain 0       1,170      true
+3N+1 and 3N+2                  core_clk     lane N's chains 1, 2   1,958 each true
+24 and 26                      core_clk     top                    1,830 each true
+25, 27 and 28                  core_clk     top                    1,831 each inverted
+29                             hclk         top                    133        inverted
+============================== ============ ====================== ========== ===============
+
+Each lane has three chains of its own, on its scan_in[2:0] and scan_out[2:0]
+pins (1,170, 1,958 and 1,958 flip-flops), which the block joins to its
+ports.
 
 Power
 -----

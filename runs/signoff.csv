@@ -8,7 +8,7 @@ ed_lane,exceptions,10
 ed_lane,hold_slack_ns,0.010615
 ed_lane,max_delays_ns,0.74074
 ed_lane,period_ns,0.74074
-ed_lane,power_mw,10.177
+ed_lane,power_mw,10.2757
 ed_lane,setup_slack_ns,0.030557
 ed_lane,synth_cells,29571
 ed_lane,timed_endpoints,25713
@@ -22,7 +22,7 @@ girona_ed,exceptions,12
 girona_ed,hold_slack_ns,0.011436
 girona_ed,max_delays_ns,4.44444
 girona_ed,period_ns,0.74074
-girona_ed,power_mw,264.431
+girona_ed,power_mw,264.581
 girona_ed,setup_slack_ns,0.080088
 girona_ed,synth_cells,29904
 girona_ed,timed_endpoints,52703

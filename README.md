@@ -30,7 +30,7 @@ on one bin (whose power figures were recorded again by the sign-off's power chec
 | core_clk skew at most 60 ps in a partition, 120 ps across the block | top 50.3 ps, lane 15.7 ps, block 78.8 ps | skew script, R11 |
 | Clock slew at most 60 ps | lane 57.7 ps, top 29.8 ps | sign-off clocks, R11 |
 | AHB-Lite 1,250 ps and event stream 300 ps port delays | met in the top's sign-off slack, and in flat timing (func setup +24.6 ps at SS, hold +11.6 ps at FF) | sign-off and flat timing, R11 |
-| Port insertion given per corner | core_clk at the stream registers 443.7 / 332.2 / 270.5 ps, hclk at the AHB-Lite registers 110.7 / 81.8 / 65.6 ps (SS / TT / FF) | port insertion, R11 |
+| Port insertion given per corner | core_clk at the stream registers 443.7 / 332.2 / 270.5 ps, hclk at the AHB-Lite registers 110.6 / 81.8 / 65.6 ps (SS / TT / FF) | port insertion, R11 |
 | SLVT at most 32% of cells | lane 8.1%, top 2.5% | Vt check, R11 |
 | Lane utilization 66% (+/- 0.5 in the floorplan check) | 65.85% (4,926.8 um2 of cells and taps over a 7,481.4 um2 core) | floorplan check, R11 |
 | Die area at most 7,650 um2 (lane) and 141,400 um2 (block) | 7,631.1 um2 (75.168 x 101.520 um), 141,104.5 um2 (702.432 x 200.880 um) | sign-off goals, R11 |
@@ -42,7 +42,7 @@ on one bin (whose power figures were recorded again by the sign-off's power chec
 | Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,712 placed | sign-off size, R11 |
 | Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R11 |
 | Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R11 |
-| Power (no target) | lane 10.18 mW, block 264.4 mW in the workload run before its bursts on one bin | sign-off power, R11 |
+| Power (no target) | lane 10.28 mW, block 264.6 mW in the workload run (the block counting each lane at the 10.18 mW of the lane's run before the workload's bursts on one bin) | sign-off power, R11 |
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
