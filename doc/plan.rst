@@ -144,14 +144,20 @@ core of 7,427 µm² and, at the least width that keeps the ring's memories
 and the 3.5 to 1 outline, a lane of 75.168 x 101.520 µm and a block of
 702.432 x 200.880 µm (goals of 7,650 µm² and 141,400 µm² on die_area_um2).
 
-============================================== ==========================
-Figure                                         RTL freeze (layout R9)
-============================================== ==========================
+The routed lane of layout R11 measured 8.1% of growth. Its core keeps 0.54 µm
+from the west and east edges and 0.27 µm from the north and south edges, where
+the pin rows stand, and takes the 374 rows that the 7,650 µm² goal leaves room
+for.
+
+============================================== ==========================================
+Figure                                         Layout R11
+============================================== ==========================================
 Lane outline                                   75.168 x 101.520 µm, 7,631 µm²
-Lane utilization after placement               66.0%
+Lane core                                      74.088 x 100.980 µm, 7,481 µm²
+Lane utilization, routed (cells and taps)      65.85%
 Block outline                                  702.432 x 200.880 µm, 141,104 µm²
 Channels between lanes                         10.368 µm
-============================================== ==========================
+============================================== ==========================================
 
 Lane pipeline
 -------------
