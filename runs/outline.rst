@@ -274,3 +274,12 @@ and stopped after 18 minutes 39 seconds (exit 2): both levels' bench, coverage a
 levels built to GDS, and the floorplan check failed on the lane's 66.51%, so the early sign-off, the sign-off
 gates and equivalence did not run in that trial.
 
+
+CI trial (R11)
+--------------
+
+``.ci/run`` on a fresh clone of commit 59c79f8 (R11's flow) with an empty HOME passed with exit 0 after 46 minutes
+54 seconds. The lane's bench, coverage and mutant checks took 717 s and the block's 1,220 s beside the flow, and
+the floorplan check, the early sign-off, the sign-off gates and equivalence all passed. A first start of that
+trial with the environment cleared (no FLOW_HOME, PDK_ROOT or tool paths) was stopped by hand within two
+minutes, since CI runs with the machine's environment and only an empty HOME.

@@ -10,14 +10,18 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-Both levels are **signed off** on layout R11, the flow of commit 0029d6d: the lane's whole sign-off prints
-SIGNOFF PASS ed_lane and the block's, which reads the lane's pass on the same GDS and RTL, SIGNOFF PASS
-girona_ed, with an empty pending list and both die-area goals met. Every one of the project's own checks passes
-on that layout. The RTL is frozen at commit 1fc70e9 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come
-from run R11, recorded in [runs/outline.rst](runs/outline.rst) and [runs/signoff.csv](runs/signoff.csv), unless a
-row names another run; [runs/index.rst](runs/index.rst) has the table of all runs. Later commits change no flow
-or constraint file; they add the hand-off targets, the event latency check and the workload's back-to-back hits
-on one bin (whose power figures were recorded again by the sign-off's power check). `make signoff` as one command from a clean checkout has not yet been run on these commits.
+**Release 1.0 is commit afb9a1d**, and both levels are **signed off** on it. A fresh clone of that commit ran
+`make signoff` in 66 minutes with exit 0: synthesis and layout R11 (the flow of commit 0029d6d) of both levels,
+SIGNOFF PASS ed_lane and SIGNOFF PASS girona_ed (the block reading the lane's pass on the same GDS and RTL), with
+an empty pending list, both die-area goals met and the record check holding every figure within 2% of
+[runs/signoff.csv](runs/signoff.csv), then every one of the project's own checks. `make handoff` then gathered
+all 40 hand-off views, and `signoff run --release` printed SIGNOFF PASS on both levels
+([runs/release.rst](runs/release.rst)). In that clone the sign-off's lock check had no locked limits to compare
+(N/A); in the working repository it passed on both levels. The RTL is frozen at commit 1fc70e9
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come from run R11 and the release run, recorded in
+[runs/outline.rst](runs/outline.rst) and [runs/release.rst](runs/release.rst), unless a row names another run;
+[runs/index.rst](runs/index.rst) has the table of all runs. Commits after afb9a1d change only documents and
+records.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -42,7 +46,7 @@ on one bin (whose power figures were recorded again by the sign-off's power chec
 | Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,712 placed | sign-off size, R11 |
 | Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage, R11 |
 | Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R11 |
-| Power (no target) | lane 10.28 mW, block 264.6 mW in the workload run (the block counting each lane at the 10.18 mW of the lane's run before the workload's bursts on one bin) | sign-off power, R11 |
+| Power (no target) | lane 10.28 mW, block 265.4 mW in the workload run | sign-off power, release run |
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
@@ -72,9 +76,13 @@ What is open:
   their slack at the AHB-Lite and stream ports differs from the resolved constraints' by up to 30.8 ps at SS
   (the port insertion check measures and bounds it); the resolved constraints are the reference.
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
+- CI takes 47 minutes on this machine (trial of commit 59c79f8), over its 30-minute aim.
 - The bench's runs take 36 to 72 s together depending on the machine's load, over the 40 s after which the
   sign-off notes that gate simulation and mutants slow down.
-- Release 1.0 has not been run.
+- Mutants that survive stand without a better test: in the lane, word_count bit 15 of the search (a long
+  counter), the overflow synchronizer's reset, the FIFO reset synchronizer's test-mode input, one comparison of
+  the search and one gearbox slot select; in the block, one gearbox slot select of lane 5. Both levels meet the
+  bars (lane 27 of 30 and 18 of 20, block 30 of 30 and 19 of 20).
 
 ## Use
 
@@ -82,6 +90,7 @@ What is open:
     make handoff        # each level's GDS, DEF, netlist, SPEF, SDC (also by corner), LEF abstract, pin order and Liberty
     make port-insertion # clock insertion at the port budgets' reference registers, and the SDC by corner
     make signoff        # layout, the whole sign-off of both levels, then the project's own checks
+    make event-latency  # event-to-write latency and exact bin counts on the RTL, with its bad cases
     make pictures       # layout pictures of the routed levels
     make ci             # the test command
 
@@ -90,10 +99,11 @@ on the lane (3 cores) and on the block (4 cores), and the flow at full size to G
 followed by the floorplan check on the routed levels (which must also reject its bad case), `signoff run
 --early` on each placed level, the sign-off's placement, macro, grid, routing, constraint and slack checks on
 each routed level against `signoff/pending`, and the equivalence check; it fails if any of the three fails.
-A trial of `.ci/run` from a fresh clone of commit 1f84658 (R9's flow) with an empty HOME stopped after 18.6
-minutes with exit 2: the benches of both levels passed and both levels built, and the floorplan check failed
-on the lane's 66.51%, so the gates after it did not run. The last passing trial was of the earlier,
-one-after-the-other `.ci/run` on commit 246a777 (59 minutes).
+A trial of `.ci/run` from a fresh clone of commit 59c79f8 (R11's flow) with an empty HOME passed (exit 0) in
+46 minutes 54 seconds: both levels' bench, coverage and mutant checks, both levels built to GDS, the floorplan
+check and its bad case, the early sign-off, the sign-off gates and equivalence with its bad case. That is over
+the 30-minute aim for CI. The block's bench checks took 20 minutes of it beside the flow; the time of each of the
+flow's steps in that trial was not logged.
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
