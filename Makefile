@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
+.PHONY: release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,25 +40,30 @@ $(4) &: $(BUILD)/$(1)/stamps/$(2).sha256
 endef
 
 # synthesis
+# A level may stand under a release's folder (release-1.0/girona_ed): its design file lies in the same folder
+# under designs/, and its scripts and constraints are the level's own.
+level_name = $(notdir $(1))
+level_root = $(if $(filter-out ./,$(dir $(1))),BUILD_ROOT=$(BUILD)/$(patsubst %/,%,$(dir $(1))) )
+
 define synthesis
-$(call stage,$(1),1_synth,tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $(call design_files,$(1)),\
+$(call stage,$(1),1_synth,tools/synth.tcl designs/$(1).json constraints/$(call level_name,$(1))_func.sdc $(call design_files,$(1)),\
   $(BUILD)/$(1)/1_synth.v,\
-  $(SYNTH) $(1) $(BUILD)/$(1)/1_synth.v $(call design_files,$(1)) > $(BUILD)/$(1)/reports/1_synth.rpt 2> $(BUILD)/$(1)/logs/1_synth.log,\
+  $(SYNTH) $(call level_name,$(1)) $(BUILD)/$(1)/1_synth.v $(call design_files,$(1)) > $(BUILD)/$(1)/reports/1_synth.rpt 2> $(BUILD)/$(1)/logs/1_synth.log,\
   $(BUILD)/$(1)/logs/1_synth.log)
 endef
 
 # layout stages, each reading the file of the one before
-layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(1).tcl constraints/$(1)_func.sdc
+layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl constraints/$(call level_name,$(1))_func.sdc
 lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
-level_inputs = $(layout_common) $(if $(filter girona_ed,$(1)),$(lane_views))
-layout_command = LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
+level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views))
+layout_command = $(call level_root,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
 define layout
-$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(1)_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
+$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(call level_name,$(1))_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_1_floorplan.odb,$(call layout_command,$(1),floorplan,2_1_floorplan),$(BUILD)/$(1)/logs/2_1_floorplan.log)
 $(call stage,$(1),2_2_scan,flow/scan_swap.tcl $(BUILD)/$(1)/2_1_floorplan.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_2_scan.odb,$(call layout_command,$(1),scan_swap,2_2_scan),$(BUILD)/$(1)/logs/2_2_scan.log)
-$(call stage,$(1),2_3_pdn,flow/pdn.tcl $(wildcard flow/$(1)_pdn.tcl) $(BUILD)/$(1)/2_2_scan.odb $(call level_inputs,$(1)),\
+$(call stage,$(1),2_3_pdn,flow/pdn.tcl $(wildcard flow/$(call level_name,$(1))_pdn.tcl) $(BUILD)/$(1)/2_2_scan.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/2_3_pdn.odb,$(call layout_command,$(1),pdn,2_3_pdn),$(BUILD)/$(1)/logs/2_3_pdn.log)
 $(call stage,$(1),3_1_gpl,flow/global_place.tcl $(BUILD)/$(1)/2_3_pdn.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_1_gpl.odb,$(call layout_command,$(1),global_place,3_1_gpl),$(BUILD)/$(1)/logs/3_1_gpl.log)
@@ -67,7 +72,7 @@ $(call stage,$(1),3_2_stitch,flow/scan_stitch.tcl $(BUILD)/$(1)/3_1_gpl.odb $(ca
 $(call stage,$(1),3_3_place,flow/place.tcl $(BUILD)/$(1)/3_2_stitch.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def $(BUILD)/$(1)/3_3_place.v,\
   $(call layout_command,$(1),place,3_3_place),$(BUILD)/$(1)/logs/3_3_place.log)
-$(call stage,$(1),4_1_cts,flow/cts.tcl flow/$(1)_clock.tcl $(BUILD)/$(1)/3_3_place.odb $(call level_inputs,$(1)),\
+$(call stage,$(1),4_1_cts,flow/cts.tcl flow/$(call level_name,$(1))_clock.tcl $(BUILD)/$(1)/3_3_place.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/4_1_cts.odb,$(call layout_command,$(1),cts,4_1_cts),$(BUILD)/$(1)/logs/4_1_cts.log)
 $(call stage,$(1),5_1_grt,flow/global_route.tcl $(BUILD)/$(1)/4_1_cts.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/5_1_grt.odb,$(call layout_command,$(1),global_route,5_1_grt),$(BUILD)/$(1)/logs/5_1_grt.log)
@@ -75,10 +80,37 @@ $(call stage,$(1),5_2_route,flow/detail_route.tcl $(BUILD)/$(1)/5_1_grt.odb $(ca
   $(BUILD)/$(1)/5_2_route.odb,$(call layout_command,$(1),detail_route,5_2_route),$(BUILD)/$(1)/logs/5_2_route.log)
 $(call stage,$(1),5_3_eco,flow/eco.tcl $(BUILD)/$(1)/5_2_route.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/5_3_eco.odb,$(call layout_command,$(1),eco,5_3_eco),$(BUILD)/$(1)/logs/5_3_eco.log)
-$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/5_3_eco.odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(1)),$(BUILD)/ed_lane/6_final.gds),\
-  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_func.sdc $(BUILD)/$(1)/6_final_shift.sdc,\
-  $(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
+$(call finish,$(1),5_3_eco)
 endef
+
+# fill, GDS, extraction and the resolved constraints, from the stage that the second argument names
+define finish
+$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(call level_name,$(1))),$(BUILD)/ed_lane/6_final.gds),\
+  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_func.sdc $(BUILD)/$(1)/6_final_shift.sdc,\
+  $(if $(filter-out 5_3_eco,$(2)),FINISH_FROM=$(2) )$(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
+endef
+
+# release 1.1 of the block: a functional patch on release 1.0's routed and repaired block before fill, which make
+# rebuilds from release 1.0's register block; the lane is common to both releases
+RELEASE_1_0 := release-1.0/girona_ed
+ECO_REGISTERS := u_regs\.cmd_(snapshot|clear)\[[0-7]\].*
+
+$(BUILD)/release-1.0/ed_lane:
+	@mkdir -p $(@D)
+	@ln -sfn ../ed_lane $@
+
+$(BUILD)/$(RELEASE_1_0)/1_synth.v: | $(BUILD)/release-1.0/ed_lane
+
+$(eval $(call stage,girona_ed,5_4_patch,flow/functional_eco.py $(BUILD)/girona_ed/1_synth.v $(BUILD)/$(RELEASE_1_0)/1_synth.v,\
+  $(BUILD)/girona_ed/5_4_patch.tcl,\
+  python3 flow/functional_eco.py --new $(BUILD)/girona_ed/1_synth.v --old $(BUILD)/$(RELEASE_1_0)/1_synth.v \
+    --registers "$(ECO_REGISTERS)" --out $(BUILD)/girona_ed/5_4_patch.tcl > $(BUILD)/girona_ed/logs/5_4_patch.log 2>&1,\
+  $(BUILD)/girona_ed/logs/5_4_patch.log))
+
+$(eval $(call stage,girona_ed,5_4_functional_eco,flow/functional_eco.tcl $(BUILD)/girona_ed/5_4_patch.tcl $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(call level_inputs,girona_ed),\
+  $(BUILD)/girona_ed/5_4_functional_eco.odb,\
+  cp $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(BUILD)/girona_ed/5_3_eco.odb && ECO_PATCH=$(BUILD)/girona_ed/5_4_patch.tcl $(call layout_command,girona_ed,functional_eco,5_4_functional_eco),\
+  $(BUILD)/girona_ed/logs/5_4_functional_eco.log))
 
 # abstract, pin order and Liberty views of a level, one corner and one mode a session
 view_corners := SS TT FF
@@ -99,16 +131,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract,$(level))))
 
-$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_1_0),$(eval $(call synthesis,$(level))))
+$(foreach level,ed_lane $(RELEASE_1_0),$(eval $(call layout,$(level))))
+$(eval $(call finish,girona_ed,5_4_functional_eco))
 
 # stage targets by level
 stage_names := synth floorplan scan pdn gpl stitch place cts grt route eco final
 stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb \
   4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
-$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
-  .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
-  $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(level)/$(word $(index),$(stage_files)))))
+$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
+  .PHONY: ed_lane-$(word $(index),$(stage_names)) release-1.0-$(word $(index),$(stage_names)))$(eval \
+  ed_lane-$(word $(index),$(stage_names)): $(BUILD)/ed_lane/$(word $(index),$(stage_files)))$(eval \
+  release-1.0-$(word $(index),$(stage_names)): $(BUILD)/$(RELEASE_1_0)/$(word $(index),$(stage_files))))
+
+.PHONY: girona_ed-synth girona_ed-eco girona_ed-final
+girona_ed-synth: $(BUILD)/girona_ed/1_synth.v
+girona_ed-eco: $(BUILD)/girona_ed/5_4_functional_eco.odb
+girona_ed-final: $(BUILD)/girona_ed/6_final.odb
 
 $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
   $(level)-abstract: $(call level_views,$(level))))
@@ -116,7 +155,7 @@ $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
 # whole flow
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
-place: ed_lane-place girona_ed-place
+place: ed_lane-place release-1.0-place
 
 # both levels to GDS, the lane's views from its routed layout first
 layout: ed_lane-final ed_lane-abstract girona_ed-final
@@ -289,6 +328,28 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
 	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"
 
+# release 1.0's block as make rebuilds it, and the lane, which release 1.1 keeps, against release 1.0's hashes;
+# release 1.1's block must differ from release 1.0's, which is also the check's own bad case
+RELEASE_HASHES := runs/release-1.0.sha256
+release_1_0_views = $(addprefix $(BUILD)/$(RELEASE_1_0)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef) \
+  $(addprefix $(BUILD)/ed_lane/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef ed_lane.lef ed_lane_pins.txt) \
+  $(call level_views,ed_lane)
+
+release-1.0-hashes: $(release_1_0_views)
+	@{ echo "# sha256 of release 1.0's views, written by make release-1.0-hashes"; \
+	  sha256sum $(release_1_0_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_HASHES)
+	@echo "$(RELEASE_HASHES): $(words $(release_1_0_views)) files"
+
+release-1.0-check: $(release_1_0_views) $(BUILD)/girona_ed/6_final.gds
+	@grep -v '^#' $(RELEASE_HASHES) | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict --quiet \
+	  && echo "release 1.0's block and lane equal release 1.0"
+	@released=$$(grep '$(RELEASE_1_0)/6_final.gds' $(RELEASE_HASHES) | cut -d ' ' -f 1); \
+	if [ "$$(sha256sum < $(BUILD)/girona_ed/6_final.gds | cut -d ' ' -f 1)" = "$$released" ]; then \
+	  echo "release 1.1's block GDS equals release 1.0's"; exit 1; \
+	else \
+	  echo "release 1.1's block GDS differs from release 1.0's, as it must"; \
+	fi
+
 # four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail
 xprop_check = python3 scripts/xprop_check.py --sim "$(SIM)" --out $(BUILD)/xprop
 
@@ -340,7 +401,7 @@ lane_stitch = $(BUILD)/ed_lane/reports/3_2_stitch.rpt
 scan-flush: $(call check_files,v)
 	@status=0; \
 	$(scan_flush) --stitch-report $(lane_stitch) --work $(BUILD)/ed_lane/scan_flush || status=1; \
-	$(scan_flush) --top $(BUILD)/girona_ed/$(CHECK_STAGE).v --stitch-report $(BUILD)/girona_ed/reports/3_2_stitch.rpt \
+	$(scan_flush) --top $(BUILD)/girona_ed/$(CHECK_STAGE).v --stitch-report $(BUILD)/$(RELEASE_1_0)/reports/3_2_stitch.rpt \
 	  --lane-stitch-report $(lane_stitch) --work $(BUILD)/girona_ed/scan_flush || status=1; \
 	$(scan_flush) --stitch-report $(lane_stitch) --faults tests/cases/scan_lane_faults.txt \
 	  --work $(BUILD)/ed_lane/scan_flush_bad_case > $(BUILD)/ed_lane/logs/scan_flush_bad_case.log 2>&1; \

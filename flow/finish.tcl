@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-load_stage_corners 5_3_eco
+load_stage_corners [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_3_eco"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
