@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -183,13 +183,14 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-vt xprop event-latency scan-flush skew flat-timing equiv; do \
+	for check in release-1.0-check eco-timing check-floorplan check-vt xprop event-latency scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
 # the flow's own gate on each routed level: unconstrained endpoints, constraints that match nothing, macros,
-# supplies, unrouted nets, router markers and slack, each failing unless the pending list names it
-flow_checks = placement,macros,grid,routing,constrained,sdc,slack
+# supplies, unrouted nets, router markers, slack and, on the block, what the functional patch kept of release 1.0,
+# each failing unless the pending list names it
+flow_checks = placement,macros,grid,routing,constrained,sdc,slack,frozen
 
 flow-checks: layout
 	@status=0; for level in $(LEVELS); do \
@@ -350,6 +351,28 @@ release-1.0-check: $(release_1_0_views) $(BUILD)/girona_ed/6_final.gds
 	  echo "release 1.1's block GDS differs from release 1.0's, as it must"; \
 	fi
 
+# setup at SS and hold at FF at the registers that the functional patch changed, on release 1.0's block and on
+# release 1.1's, and the check's bad case, a margin that no register meets, which must fail
+eco_timing = BUILD_ROOT=$(1) CORNER=$(2) LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/eco_timing.tcl
+
+eco-timing: $(BUILD)/girona_ed/6_final.odb $(BUILD)/$(RELEASE_1_0)/6_final.odb
+	@status=0; for release in release-1.0 release-1.1; do \
+	  root=$(BUILD)$$([ $$release = release-1.0 ] && echo /release-1.0); \
+	  for corner in SS FF; do \
+	    log=$$root/girona_ed/logs/eco_timing_$$corner.log; \
+	    $(call eco_timing,$$root,$$corner) > $$log 2>&1 || status=1; \
+	    echo "$$release: $$(grep -E '^(setup|hold) at|^FAIL' $$log)"; \
+	  done; \
+	done; \
+	log=$(BUILD)/girona_ed/logs/eco_timing_bad_case.log; \
+	if MARGIN=1000 $(call eco_timing,$(BUILD),SS) > $$log 2>&1; then \
+	  echo "ECO timing passed its bad case"; status=1; \
+	elif grep -q "^FAIL: setup SS slack" $$log; then \
+	  echo "ECO timing rejected its bad case"; \
+	else \
+	  echo "ECO timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
+	fi; exit $$status
+
 # four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail
 xprop_check = python3 scripts/xprop_check.py --sim "$(SIM)" --out $(BUILD)/xprop
 
@@ -422,10 +445,12 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
 
-# the flow at full size through routing on both levels, the routed levels' floorplan check, early sign-off,
-# the routed levels' layout and timing gates, and equivalence of the last netlists
+# the flow at full size through routing on both levels and the block's functional patch, the routed levels'
+# floorplan check, release 1.0's hashes, early sign-off, the routed levels' layout and timing gates, and
+# equivalence of the last netlists
 ci-flow: layout
 	@$(MAKE) --no-print-directory check-floorplan
+	@$(MAKE) --no-print-directory release-1.0-check
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory flow-checks
 	@$(MAKE) --no-print-directory equiv

@@ -313,25 +313,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc over_new_cell {shape} {
-  if {[$shape isVia]} {
-    set layer [[[$shape getTechVia] getBottomLayer] getName]
-  } else {
-    set layer [[$shape getTechLayer] getName]
-  }
-  if {$layer ni {M1 M2 V1}} {
-    return 0
-  }
-  set x1 [$shape xMin]
-  set y1 [$shape yMin]
-  set x2 [$shape xMax]
-  set y2 [$shape yMax]
+proc overlaps {grid prefix x1 y1 x2 y2} {
   for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
     for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
-      if {![dict exists $::near $i,$j]} {
+      if {![dict exists $grid $prefix$i,$j]} {
         continue
       }
-      foreach area [dict get $::near $i,$j] {
+      foreach area [dict get $grid $prefix$i,$j] {
         lassign $area a1 b1 a2 b2
         if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
           return 1
@@ -342,40 +330,67 @@ proc over_new_cell {shape} {
   return 0
 }
 
-set held {}
-set freed {}
+proc shape_layer {shape} {
+  if {[$shape isVia]} {
+    return [[[$shape getTechVia] getBottomLayer] getName]
+  }
+  return [[$shape getTechLayer] getName]
+}
+
+proc held_net {net} {
+  expr {![$net isSpecial] && ![dict exists $::changed_nets [$net getName]] && [$net getWire] ne "NULL"}
+}
+
+# New wires beside the core_clk trunk at the least spacing raised the west trunk's capacitance by half and the
+# insertion to lanes 0 to 3 by up to 18 ps at SS. The held wires of the trunk, which has a non-default rule, and of
+# the scan clock's tree are therefore widened by a halo on M4 and above while the router runs.
+set clock_halo [dbu 0.2]
+set upper_layers {M4 M5 M6 M7}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
+
+proc widened {net} {
+  expr {[$net getSigType] eq "CLOCK" && ([$net getNonDefaultRule] ne "NULL" || [string match *scan_clk [$net getName]])}
+}
+
+set freed {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]] || [$net getWire] eq "NULL"} {
+  if {![held_net $net] || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  if {[$net getSigType] ne "CLOCK"} {
-    set free 0
-    $shapes begin [$net getWire]
-    while {!$free && [$shapes next $shape]} {
-      set free [over_new_cell $shape]
-    }
-    if {$free} {
-      lappend freed [$net getName]
-      continue
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[shape_layer $shape] in {M1 M2} && [overlaps $near "" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      dict set freed [$net getName] 1
+      break
     }
   }
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {![held_net $net] || [dict exists $freed [$net getName]]} {
+    continue
+  }
+  set halo [expr {[widened $net] ? $clock_halo : 0}]
   set special [odb::dbSWire_create $net ROUTED]
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       odb::dbSBox_create $special [$shape getTechVia] {*}[$shape getViaXY] NONE
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      continue
     }
+    set layer [$shape getTechLayer]
+    set grow [expr {[$layer getName] in $upper_layers ? $halo : 0}]
+    odb::dbSBox_create $special $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+      [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
   }
   set wire [$net getWire]
   $wire detach
   $net setSpecial
   lappend held $net $wire
 }
-puts $report "released nets held: [expr {[llength $held] / 2}], left free over new cells: [llength $freed]"
+puts $report "released nets held: [expr {[llength $held] / 2}], left free over new cells: [dict size $freed]"
 
 detailed_route -output_drc $reports_dir/5_4_functional_eco_drc.rpt -verbose 1
 set remaining [clean_route]
