@@ -4,6 +4,7 @@ import os
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -13,6 +14,7 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 TESTBENCH = REPOSITORY / "tests" / "scan" / "scan_flush_tb.sv"
 LANE_MODULE = "ed_lane"
+MODEL = "Vscan_flush_tb"
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBERTY_CORNER = "SS"
@@ -835,17 +837,30 @@ def write_pattern(path, chains, cycles, seed):
 
 def simulate(arguments, work, sources, chains, cycles):
     build = work / "obj"
+    shutil.rmtree(build, ignore_errors=True)
+    jobs = str(arguments.threads)
     hierarchical = ["--hierarchical"] if any(source.suffix == ".vlt" for source in sources) else []
-    command = shlex.split(arguments.verilator) + hierarchical + [
-        "--binary", "--timing", "-j", str(arguments.threads), "--top-module", "scan_flush_tb",
+    verilation = shlex.split(arguments.verilator) + hierarchical + [
+        "--cc", "--exe", "--main", "--timing", "-j", jobs, "--prefix", MODEL, "--top-module", "scan_flush_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         f"-GCHAINS={chains}", f"-GCYCLES={cycles}", f"-I{work}", "--Mdir", str(build), "-o", "scan_flush",
         *[str(source) for source in sources],
     ]
+
+    # Verilate, then compile. In one --build run at -j, make verilates the lane block twice at once (its wrapper and
+    # makefile are two targets of one ungrouped rule) and compiles it while the second copy still writes, and the
+    # top's own build compiles it again beside the first. A verilation started from this make is made to fail.
+    compilation = ["make", "-C", str(build), "-f", f"{MODEL}.mk", "-j", jobs,
+                   "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0", "VM_HIER_VERILATOR=false"]
+
     started = time.monotonic()
     with open(work / "build.log", "w") as log:
-        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        for command in (verilation, compilation):
+            log.write(" ".join(shlex.quote(word) for word in command) + "\n")
+            log.flush()
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+            if status != 0:
+                break
     built = time.monotonic()
     if status != 0:
         raise NotRun(f"the simulator build failed with status {status}, see {work / 'build.log'}")
