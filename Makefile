@@ -3,7 +3,8 @@ include tools/tools.mk
 LEVELS := ed_lane girona_ed
 BUILD := build
 SIGNOFF := signoff
-SIGNOFF_CORES ?= 4
+# sign-off jobs: the machine's cores, at most 10
+SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
@@ -429,13 +430,14 @@ scan-flush: $(call check_files,v)
 	$(scan_flush) --stitch-report $(lane_stitch) --faults tests/cases/scan_lane_faults.txt \
 	  --work $(BUILD)/ed_lane/scan_flush_bad_case > $(BUILD)/ed_lane/logs/scan_flush_bad_case.log 2>&1; \
 	bad_case=$$?; cat $(BUILD)/ed_lane/logs/scan_flush_bad_case.log; \
-	if [ $$bad_case -eq 1 ]; then \
+	if [ $$bad_case -eq 1 ] && grep -Eq "^ed_lane: [0-9]+ passed, [1-9][0-9]* failed" $(BUILD)/ed_lane/logs/scan_flush_bad_case.log; then \
 	  echo "scan flush rejected its bad case"; \
 	else \
 	  echo "scan flush did not reject its bad case (status $$bad_case)"; status=1; \
 	fi; exit $$status
 
-# layout pictures of the routed levels, or of the stage that PICTURE_STAGE names
+# layout pictures of the routed levels, or of the stage that PICTURE_STAGE names, with the block's patch cells
+# and spare cells marked
 PICTURE_STAGE ?= 6_final
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
@@ -444,6 +446,7 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	    flow/picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 \
 	    && echo "$$level: $(BUILD)/$$level/reports/$$level.png" || { tail -n 20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
+	@python3 flow/picture_marks.py --def $(BUILD)/girona_ed/$(PICTURE_STAGE).def --image $(BUILD)/girona_ed/reports/girona_ed.png
 
 # the flow at full size through routing on both levels and the block's functional patch, the routed levels'
 # floorplan check, release 1.0's hashes, early sign-off, the routed levels' layout and timing gates, and

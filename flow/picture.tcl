@@ -4,10 +4,6 @@ set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$r
 read_physical
 read_def $def_file
 
-# the patch's cells and the spare cells of a functional change, where there are any
-select -type Inst -name eco_* -highlight 0
-select -type Inst -name spare_* -highlight 3
-
 # The top is nine times wider than a lane, and its cells vanish below a pixel at the lane's width.
 set width [expr {$level eq "girona_ed" ? 6000 : 1600}]
 save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $reports_dir/$level.png
