@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
+.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush mutant-proofs pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -313,6 +313,18 @@ event-latency:
 	$(event_latency) --test workload --swap tests/cases/latency_bank_extra_stages.sv --expect over-limit || status=1; \
 	$(event_latency) --test errors --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	$(event_latency) --test workload --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
+	exit $$status
+
+# sequential proofs that two of the lane's surviving mutants change no output of the FIFO side under the
+# specification's rules, and the proofs' bad cases, mutants that the bench catches, which must be told apart
+mutant_proof = python3 tests/mutants/prove_mutant.py --out $(BUILD)/mutant_proofs
+
+mutant-proofs:
+	@status=0; \
+	$(mutant_proof) overflow_sync_reset --expect equal || status=1; \
+	$(mutant_proof) fifo_reset_test_pin_low --expect equal || status=1; \
+	$(mutant_proof) overflow_seen_inverted --expect differ || status=1; \
+	$(mutant_proof) fifo_reset_test_pin_high --expect differ || status=1; \
 	exit $$status
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share

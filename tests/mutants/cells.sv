@@ -1,0 +1,12 @@
+// functions of the kit cells that the clock muxes and reset synchronizers instantiate
+module INVx1_ASAP7_75t_R (output logic Y, input logic A);
+  assign Y = ~A;
+endmodule
+
+module AO22x1_ASAP7_75t_R (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module AO22x2_ASAP7_75t_R (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
