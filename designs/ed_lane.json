@@ -53,6 +53,7 @@
       "+test=host",
       "+test=ring",
       "+test=resets",
+      "+test=corners",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -2761,6 +2761,100 @@ module girona_ed_tb;
       checkpoint(8'b0000_1111, 1, 0, "after a random start");
     endtask
 
+    // A window of 1,024 dead words takes every hypothesis to the ceiling of 65,535 errors, so the search
+    // ends with no winner and starts again at round 0. A clean stream of choice 0 that follows must then
+    // wait for the next window; a search that took choice 0 as its winner would lock on it at once.
+    task test_dead_line_winner();
+      longint live_word;
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      start_lane(0, 1, 0, 2'd0, 10);
+      set_constant(0, 2'd0);
+      start_lanes(8'b0000_0001);
+
+      // the model settles the restart on the dead line, 85 words behind the stream
+      live_word = lock_word(0) + 100;
+      wait_word(0, live_word);
+      transmitter[0].constant_mode = 0;
+      wait_word(0, live_word + 40);
+      checkpoint(8'b0000_0001, 1, 0, "a clean stream after a window of dead words");
+      check(candidates[0][0].searches_without_winner == 1 && !candidates[0][0].locked,
+            "lane 0: the model did not end its dead window without a winner");
+    endtask
+
+    // Host reads of a bank whose lane sends a bin event with every word make the bank ask for bubbles. The
+    // forwarded clock runs just below the lane's rate, so each bubble leaves a backlog that drains over about
+    // 740 cycles, the gearbox's fill runs through 64 to 112 symbols, and the bubbles land at every fill. Lane 5
+    // runs it, because its bank and gearbox are those of the top's own draw.
+    task test_full_gearbox();
+      ahb_result_t result;
+      longint read_first [$];
+      longint read_last [$];
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      fwd_period_ps[5] = 988;
+      start_lane(5, 0, 5, 2'd2, 4);
+      add_rule(5, RULE_EVERY, lock_word(5) + 8, lock_word(5) + 20000, 1, 47, 2'd1, 0);
+      start_lanes(8'b0010_0000);
+      wait_word(5, lock_word(5) + 200);
+      calibrate_time();
+
+      // each bubble adds three quarters of a word to the FIFO's backlog; growing spacing keeps it from overflowing
+      for (int read = 0; read < 10; read++) begin
+        ahb_transfer(0, bin_address(5, read % 2, (read * 23) % 64), 0, 3'd2, result);
+        check(result.status == AHB_OKAY, "bank read under traffic not OKAY");
+        read_first.push_back(result.start_cycle + time_offset_high);
+        read_last.push_back(result.end_cycle + time_offset_low);
+        wait_core(300 + 40 * read);
+      end
+      stop_lanes(8'b0010_0000);
+      fwd_period_ps[5] = LINE_PERIOD_PS;
+      wait_stream_quiet(40);
+
+      // the premise: bin events every cycle around each read
+      for (int r = 0; r < read_first.size(); r++) begin
+        int events = 0;
+        foreach (seen_events[5][k])
+          if (longint'(seen_events[5][k].stamp) >= read_first[r] && longint'(seen_events[5][k].stamp) <= read_last[r])
+            events++;
+        check(read_last[r] - read_first[r] < 4 || events + 3 >= read_last[r] - read_first[r],
+              $sformatf("only %0d events in the %0d cycles of bank read %0d", events, read_last[r] - read_first[r], r));
+      end
+      checkpoint(8'b0010_0000, 1, 0, "bubbles at every gearbox fill");
+    endtask
+
+    // A hand-over window of 65,536 words, the longest that a 20-bit word count with its top bit at 15 can
+    // tell, with an error in every word. The search starts again at round 0 when the window ends, so the
+    // clean words after it find no winner to hand over to.
+    task test_long_handover();
+      longint last_error;
+      watchdog_ns = $realtime + 150000.0;
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      fwd_period_ps[0] = 990;
+      start_lane(0, 1, 4, 2'd1, 16);
+      last_error = lock_word(0) + 65536 + 8;
+      add_rule(0, RULE_EVERY, lock_word(0), last_error, 1, 47, 2'd1, 0);
+      start_lanes(8'b0000_0001);
+      wait_word(0, last_error + 40);
+      checkpoint(8'b0000_0001, 1, 0, "a hand-over window of 65,536 words");
+      fwd_period_ps[0] = LINE_PERIOD_PS;
+      check(candidates[0][0].missed_handovers == 1 && !candidates[0][0].locked,
+            "lane 0: the model did not miss the hand-over of its 65,536-word window");
+    endtask
+
     task finish_run();
       if ($test$plusargs("list_events"))
         for (int lane = 0; lane < LANES; lane++)
@@ -2954,6 +3048,13 @@ module girona_ed_tb;
       "ring": tb.test_ring();
       "resets": tb.test_resets();
       "random": tb.test_random();
+      "corners": begin
+        tb.test_dead_line_winner();
+        tb.test_full_gearbox();
+      end
+      "dead_line_winner": tb.test_dead_line_winner();
+      "full_gearbox": tb.test_full_gearbox();
+      "long_handover": tb.test_long_handover();
       default: tb.fail($sformatf("no test named %s", name));
     endcase
     tb.finish_run();
@@ -2961,6 +3062,9 @@ module girona_ed_tb;
 
   initial begin
     #(watchdog_ns);
+    // a run may set a later end for itself
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     tb.fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
     tb.finish_run();
   end
