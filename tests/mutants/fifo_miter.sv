@@ -45,9 +45,6 @@ module fifo_miter (
     .overflow     (mutant_out[4])
   );
 
-  // the gearbox takes a word only when one is there
-  always @* assume (!read_enable || design_out[2]);
-
   always @* assert (design_out == mutant_out);
 
 `ifdef SPEC_RULES
@@ -86,6 +83,9 @@ module fifo_miter (
     else if (fwd_rise)
       fwd_rises_in_cycle <= fwd_rises_in_cycle + 2'd1;
   end
+
+  // the gearbox takes a word only when one is there
+  always @* assume (!read_enable || design_out[2]);
 
   always @* begin
     assume (!test_mode);
