@@ -2763,7 +2763,7 @@ module girona_ed_tb;
 
     // A window of 1,024 dead words takes every hypothesis to the ceiling of 65,535 errors, so the search
     // ends with no winner and starts again at round 0. A clean stream of choice 0 that follows must then
-    // wait for the next window; a search that took choice 0 as its winner would lock on it at once.
+    // wait for the next window, where a search that took choice 0 as its winner would lock on it at once.
     task test_dead_line_winner();
       longint live_word;
       // the forwarded clocks run through the reset, also when an earlier test parked them
@@ -2788,8 +2788,8 @@ module girona_ed_tb;
 
     // Host reads of a bank whose lane sends a bin event with every word make the bank ask for bubbles. The
     // forwarded clock runs just below the lane's rate, so each bubble leaves a backlog that drains over about
-    // 740 cycles, the gearbox's fill runs through 64 to 112 symbols, and the bubbles land at every fill. Lane 5
-    // runs it, because its bank and gearbox are those of the top's own draw.
+    // 740 cycles, and later bubbles meet the gearbox at fills of 96 and 112 symbols, where its last two slots
+    // hold data. Lane 5 runs it, since the mutant check's draw at the top fell on that lane's gearbox.
     task test_full_gearbox();
       ahb_result_t result;
       longint read_first [$];
@@ -2807,7 +2807,8 @@ module girona_ed_tb;
       wait_word(5, lock_word(5) + 200);
       calibrate_time();
 
-      // each bubble adds three quarters of a word to the FIFO's backlog; growing spacing keeps it from overflowing
+      // Each bubble adds three quarters of a word to the FIFO's backlog, and the growing spacing lets it drain
+      // short of an overflow.
       for (int read = 0; read < 10; read++) begin
         ahb_transfer(0, bin_address(5, read % 2, (read * 23) % 64), 0, 3'd2, result);
         check(result.status == AHB_OKAY, "bank read under traffic not OKAY");
@@ -2831,9 +2832,9 @@ module girona_ed_tb;
       checkpoint(8'b0010_0000, 1, 0, "bubbles at every gearbox fill");
     endtask
 
-    // A hand-over window of 65,536 words, the longest that a 20-bit word count with its top bit at 15 can
-    // tell, with an error in every word. The search starts again at round 0 when the window ends, so the
-    // clean words after it find no winner to hand over to.
+    // A hand-over window of 65,536 words, the shortest that uses bit 15 of the word count, with an error in
+    // every word. The search starts again at round 0 when the window ends, so the clean words after it find no
+    // winner to hand over to. The run takes 98 us, which is why the sign-off does not list it.
     task test_long_handover();
       longint last_error;
       watchdog_ns = $realtime + 150000.0;
