@@ -52,8 +52,10 @@ taps over the core).
 .. _Closing both levels: closure.rst
 .. _Outline and drop: outline.rst
 .. _Release 1.0: release.rst
+.. _Mutant survivors: mutants.rst
 
-The release run of commit afb9a1d, R11's flow rebuilt from a clean checkout, is recorded in `Release 1.0`_.
+The release run of commit afb9a1d, R11's flow rebuilt from a clean checkout, is recorded in `Release 1.0`_,
+and the answers to the survivors of its mutant check in `Mutant survivors`_.
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
 run R11: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by

@@ -1,0 +1,147 @@
+Mutant survivors of release 1.0
+===============================
+
+The sign-off's mutant check on release 1.0 left five survivors in the lane's draw (27 of 30 caught over all
+modules, 18 of 20 in control logic) and one in the top's. Each is answered below by a bench run that catches
+it, or by a proof that no output of the lane can show it. One of them, lane mutant 1, is caught only by a
+run too long for the sign-off's runs, and so still survives the check.
+
+====== ====== ================================================ ========================= ==========================
+Draw   Number Change                                           Answer                    Result
+====== ====== ================================================ ========================= ==========================
+lane   1      ``ed_search.sv:187``: bit 15 of the word count   ``+test=long_handover``,  caught, outside the
+              in the hand-over window stuck at 0               by name only              sign-off's runs
+lane   5      ``ed_sync.sv:13``: ``u_fifo.u_overflow_sync``    proof                     equal under the
+              never reset                                                                functional rules
+lane   8      ``ed_reset_sync.sv:22``: test_mode stuck at 0 at proof                     equal under any inputs
+              pin A of ``u_fifo_reset_sync.u_test_mode_inv``
+lane   101    ``ed_search.sv:109``: the previous best never    ``+test=corners``         caught
+              picked for ``best_next``
+lane   104    ``ed_gearbox.sv:44``: ``take_slot[6]`` stuck at  ``+test=corners``         caught
+              1 in every lane
+top    110    ``ed_gearbox.sv:44``: ``take_slot[5]`` stuck at  ``+test=corners``         caught
+              1 in ``u_lane_5``
+====== ====== ================================================ ========================= ==========================
+
+Bench runs
+----------
+
+The new ``corners`` run is listed in both design files and holds two directed tests, each with its own
+power-on reset.
+
+Dead line, then a clean stream (``dead_line_winner``, mutant 101). With eight hypotheses the search has one
+round, so at the decision the previous best still holds its reset value (ineligible, 65,535 errors), and it
+is picked only on a tie, when every hypothesis ends its window at that ceiling. The mutant then picks
+nothing, which reads as an eligible choice 0 with no errors. The loss run already drives such a dead line
+(lane 5, window of 1,024 words), but the line stays dead, so the false winner expired after one hand-over
+window without a trace. The new test sends 1,024 dead words on lane 0, then a clean choice-0 stream from
+100 words after the window. The design has started again at round 0 and does not lock within the 40 words
+checked, while the mutant locks at once::
+
+  lane 0 status: LANE_STATUS 0x1: locked expected 0
+
+Bubbles at every gearbox fill (``full_gearbox``, mutants 104 and 110). Slot 6 holds data only at a fill of
+112 symbols and slot 5 at 96 or 112, and a stuck ``take_slot`` corrupts them only when a bubble stops the
+output at such a fill. Bubbles come only from bank reads that wait 16 cycles for a cycle without a bin
+event. The host run makes two of them, on lane 0, and both mutants survived it. The new test runs lane 5
+with its forwarded clock at 988 ps, just below the lane's rate, with an error in every word, and makes ten
+bank reads at growing spacing. Each bubble leaves a backlog, so the fill runs through all four values. A
+temporary monitor, not committed, counted the fill at each bubble: 4, 2, 2 and 2 bubbles at 112, 96, 80
+and 64 symbols when the test runs alone, and 3, 5, 2 and 0 inside the corners run. The corrupted slot
+shows in the counts and the events::
+
+  lane 5 snapshot 0: bits/bit errors/symbol errors expected 547392/5695/5695, seen 547392/5744/5734  (mutant 104)
+  lane 5 snapshot 0: bits/bit errors/symbol errors expected 547392/5695/5695, seen 547392/5811/5780  (mutant 110)
+
+Long hand-over window (``long_handover``, mutant 1). Bit 15 of the word count matters only with
+window_log2 of 16 or more, after a search window of 65,536 words and 32,768 words into a hand-over window
+of the same length. The test runs lane 0 at window_log2 16 with an error in every word of the hand-over
+window and clean words after it. The design misses the hand-over and searches again. The mutant's count
+wraps at 32,768, so its window never ends, and it locks on the first clean word::
+
+  lane 0 status: LANE_STATUS 0x41: locked expected 0
+
+The run needs 131,000 check words, 98 µs of simulated time. It took 37.4 s of CPU on the design (45.5 s in a
+later run beside a build) and 49.8 s on the mutant, more than the whole bench's budget of 40 s. It is
+therefore in the dispatch by name and not in the design files' plusargs, and the mutant check still counts
+mutant 1 as a survivor. Such a long counter is the case that the check's bars allow for.
+
+Proofs
+------
+
+``make mutant-proofs`` runs ``tests/mutants/prove_mutant.py``, which builds a miter of the lane's FIFO side
+(both clock muxes, the forwarded and FIFO reset synchronizers and ``ed_fifo``, wired as in ``ed_lane``)
+against a renamed copy carrying the mutant, and proves with PDR (sby, ``abc pdr``, multiclock) that the
+five control outputs of the side stay equal from a start of zeros. Each mutated net fans out only inside
+this side, so the rest of the lane sees the same inputs and no lane port can differ. Word contents are tied
+to 0, since neither mutant touches the data path. Every job also runs a bad case, a mutant that the bench
+catches, and fails unless the proof tells it apart.
+
+================================ ========================== ================== ==========
+Mutant                           Assumptions                Result             PDR time
+================================ ========================== ================== ==========
+5, overflow synchronizer reset   functional rules (below)   equal (PASS)       2.6 s
+8, inverter pin A stuck at 0     none, test mode included   equal (PASS)       0.7 s
+bad case: lane mutant 6,         functional rules           differ at step 10  under 1 s
+``overflow_seen`` inverted
+bad case: pin A stuck at 1       none                       differ at step 3   under 1 s
+================================ ========================== ================== ==========
+
+Mutant 5. Both sides of the FIFO take the same lane reset, so the overflow toggle is cleared by the first
+forwarded edge of every reset, and the unreset synchronizer holds zeros by the time the core side leaves
+reset. The proof assumes functional mode (test_mode at 0), at least two edges of each clock while the
+lane's reset is asserted (the *Interface specification*, section Resets, asks for running clocks and at
+least 20 ns), at most two forwarded rising edges in one core cycle, and reads only of a valid word, as the
+gearbox makes them. Without these rules the same job fails with a 33-step trace, so the mutant can be seen
+in test mode or with a forwarded clock stopped through a reset, neither of which the specification defines.
+A cover run by hand (smtbmc, depth 60) under the same rules reached an overflow pulse after a second reset
+had been released, at step 33, so the rules leave reachable the path that the mutant touches.
+
+Mutant 8. The synchronizer's stages are cleared asynchronously by the same pin, so ``stages[1]`` is 1 only
+while ``rst_in_n`` is 1, and the mutant's ``stages[1] | rst_in_n & test_mode`` equals the design's output
+in both modes. The check's own proof cuts out cell instances, which hid this and left it undecided.
+
+Run time and the mutant check
+-----------------------------
+
+Run times, as wall seconds of each run on this machine (15 cores with a load average of 8 to 11 from other
+work, so the old runs moved by up to 1.2 s between the two measurements). Before is the bench at the
+release's testbench, run by hand in the sign-off's order. After is the sign-off's bench check on this change.
+
+=========== ============= ========== =========
+Run         Simulated     Before (s) After (s)
+=========== ============= ========== =========
+workload    9 µs          3.16       3.19
+throughput  5 µs          1.59       1.79
+choices     17 µs         4.51       4.66
+errors      19 µs         4.89       4.74
+clear       9 µs          3.16       2.94
+loss        16 µs         4.72       5.92
+host        13 µs         3.75       4.66
+ring        8 µs          2.39       2.57
+resets      17 µs         4.89       5.59
+corners     7 µs          (none)     2.28
+random      4 µs          1.16       1.10
+all         117 / 124 µs  34.2       39.4
+=========== ============= ========== =========
+
+The corners run adds 7 µs of simulated time, 6% of the bench.
+
+The sign-off's check on the lane, ``signoff run signoff/ed_lane.toml --only design,bench,mutants``, ended
+SIGNOFF PARTIAL with design, bench (16 of 16 items, 156 s) and mutants (359 s) passing. The draw is that of
+release 1.0:
+
+============================== =========== =========== =====================
+Draw                           Release 1.0 This change Survivors
+============================== =========== =========== =====================
+all modules (bar 26 of 30)     27 of 30    27 of 30    1, 5, 8
+control logic (bar 14 of 20)   18 of 20    20 of 20    none
+============================== =========== =========== =====================
+
+Mutants 101 and 104 are now caught by ``test=corners``. Mutants 5 and 8 still count as survivors, since the
+check does not read the project's proofs, and mutant 1 survives because its run is not among the
+sign-off's. Top mutant 110 was reproduced by hand on a copy of the RTL with the stuck slot in ``u_lane_5``
+alone: ``test=corners`` fails on it and passes on the design.
+
+Not run: the top's mutant check (mutant 110 was reproduced by hand only), the top's own bench check (the
+same testbench and runs as the lane's), gate-level simulation of the new run and the coverage check.
