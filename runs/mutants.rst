@@ -74,8 +74,9 @@ Proofs
 against a renamed copy carrying the mutant, and proves with PDR (sby, ``abc pdr``, multiclock) that the
 five control outputs of the side stay equal from a start of zeros. Each mutated net fans out only inside
 this side, so the rest of the lane sees the same inputs and no lane port can differ. Word contents are tied
-to 0, since neither mutant touches the data path. Every job also runs a bad case, a mutant that the bench
-catches, and fails unless the proof tells it apart.
+to 0, since neither mutant touches the data path. The target also runs two bad cases and fails unless the
+proof tells them apart: lane mutant 6, which the bench catches, and the same inverter pin stuck at 1, which
+holds the FIFO's core side in reset in functional mode.
 
 ================================ ========================== ================== ==========
 Mutant                           Assumptions                Result             PDR time
@@ -127,9 +128,9 @@ all         117 / 124 µs  34.2       39.4
 
 The corners run adds 7 µs of simulated time, 6% of the bench.
 
-The sign-off's check on the lane, ``signoff run signoff/ed_lane.toml --only design,bench,mutants``, ended
-SIGNOFF PARTIAL with design, bench (16 of 16 items, 156 s) and mutants (359 s) passing. The draw is that of
-release 1.0:
+The sign-off's check on the lane, ``signoff run signoff/ed_lane.toml --only design,bench,mutants`` on commit
+932ce50 (later commits change only comments of the testbench), ended SIGNOFF PARTIAL with design, bench
+(16 of 16 items, 156 s) and mutants (359 s) passing. The draw is that of release 1.0:
 
 ============================== =========== =========== =====================
 Draw                           Release 1.0 This change Survivors
