@@ -142,7 +142,9 @@ control logic (bar 14 of 20)   18 of 20    20 of 20    none
 Mutants 101 and 104 are now caught by ``test=corners``. Mutants 5 and 8 still count as survivors, since the
 check does not read the project's proofs, and mutant 1 survives because its run is not among the
 sign-off's. Top mutant 110 was reproduced by hand on a copy of the RTL with the stuck slot in ``u_lane_5``
-alone: ``test=corners`` fails on it and passes on the design.
+alone: ``test=corners`` fails on it and passes on the design. The same run on the top check's own mutated
+netlist of release 1.0 fails with ``+signoff_mutant=110``, with the same counts as the copy, and passes with
+no mutant on.
 
 Not run: the top's mutant check (mutant 110 was reproduced by hand only), the top's own bench check (the
 same testbench and runs as the lane's), gate-level simulation of the new run and the coverage check.
