@@ -309,6 +309,8 @@ Address  Name           Type Reset   Fields
 0x0000   ID             RO   see     0x47454430
 0x0004   CONTROL        RW   0       bit 0 stream_enable
 0x0008   STATUS         RO   0       bits 7:0 locked, one bit a lane
+0x000C   GLOBAL_COMMAND WO           bits 7:0 lane mask, one bit a lane, bit 8 snapshot, bit 9 clear
+                                     counters
 0x0010   RING_CONTROL   RW   0       bits 7:0 trigger_lanes, bits 11:8 trigger_kinds (bit k for
                                      kind k), bits 25:16 post_trigger
 0x0014   RING_COMMAND   WO           bit 0 arm, bit 1 trigger
@@ -348,6 +350,31 @@ Offset   Name             Type Reset   Fields
   effect at the next window boundary and do not drop lock.
 - The bits of one LANE_COMMAND write act in the order snapshot, clear
   counters, so a write of 0x3 reads out the counts and then zeroes them.
+
+A GLOBAL_COMMAND write gives every lane whose mask bit is 1 a snapshot
+command if bit 8 is 1 and a clear-counters command if bit 9 is 1, the
+commands of LANE_COMMAND bits 0 and 1, and it gives them to all these lanes
+on the same core clock edge. Each lane takes them with the latency of a
+LANE_COMMAND write. The snapshots of the masked lanes therefore hold the
+counts of one and the same core cycle, which an aggregate bit-error ratio
+over the lanes of a port needs, and a write of 0x3FF reads out and restarts
+the counts of all eight lanes together. The two bits act in the order
+snapshot, clear counters, as in LANE_COMMAND. Lanes outside the mask keep
+their snapshots and counts.
+
+A write with a zero mask, or with bits 8 and 9 both 0, has no effect. Bits
+31:10 are ignored. Histogram clear and restart have no global form and are
+given by LANE_COMMAND alone.
+
+Host writes are performed one at a time and in order, so a LANE_COMMAND
+write just before or after a GLOBAL_COMMAND write acts on a core cycle of its
+own. A lane cleared by LANE_COMMAND before a global snapshot shows in that
+snapshot only the words counted after its clear, and a LANE_COMMAND snapshot
+after a global clear holds only the words counted after the global clear. A
+GLOBAL_COMMAND write under way when a reset asserts acts on all of its
+masked lanes or on none. A core reset cancels the commands of any write that
+have not yet reached the lanes, and the counters and snapshots are zero after
+it in any case.
 
 Histogram bins, at 0x8000 + 0x800 x N + 0x400 x T + 8 x bin, for lane N and
 table T (0 transition, 1 interval). A read of the low word fetches the 64-bit
