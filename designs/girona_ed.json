@@ -65,6 +65,7 @@
       "+test=host",
       "+test=ring",
       "+test=resets",
+      "+test=global",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -320,6 +320,9 @@ package ed_model_pkg;
 
     // a snapshot taken while words flow holds the counts at one of the words of its window
     counter_set_t snapshot_options[int][$];
+    // stream symbols before each option's words, from its first word to its last
+    longint option_first[int][$];
+    longint option_last[int][$];
     int snapshot_count;
     int window_numbers[$];
     int window_first[$];
@@ -362,6 +365,8 @@ package ed_model_pkg;
       live = '0;
       uncount_next = 0;
       snapshot_options.delete();
+      option_first.delete();
+      option_last.delete();
       snapshot_count = 0;
       window_numbers.delete();
       window_first.delete();
@@ -457,9 +462,31 @@ package ed_model_pkg;
         restart_search();
     endfunction
 
-    function void take_snapshot(int number);
+    function longint position();
+      return origin + longint'(words) * CHECK_SYMBOLS;
+    endfunction
+
+    function void start_options(int number);
       snapshot_options[number].delete();
+      option_first[number].delete();
+      option_last[number].delete();
+    endfunction
+
+    // counts that stay the same over several words make one option
+    function void add_option(int number);
+      int size = snapshot_options[number].size();
+      if (size > 0 && snapshot_options[number][size-1] == live) begin
+        option_last[number][size-1] = position();
+        return;
+      end
       snapshot_options[number].push_back(live);
+      option_first[number].push_back(position());
+      option_last[number].push_back(position());
+    endfunction
+
+    function void take_snapshot(int number);
+      start_options(number);
+      add_option(number);
     endfunction
 
     function int reserve_snapshot();
@@ -469,25 +496,24 @@ package ed_model_pkg;
     // the window runs from before word first to before word last
     function void open_snapshot(int first_word, int last_word);
       int number = reserve_snapshot();
-      snapshot_options[number].delete();
+      start_options(number);
       if (desynced || last_word <= words) begin
-        snapshot_options[number].push_back(live);
+        add_option(number);
         return;
       end
       window_numbers.push_back(number);
       window_first.push_back(first_word);
       window_last.push_back(last_word);
       if (first_word <= words)
-        snapshot_options[number].push_back(live);
+        add_option(number);
     endfunction
 
     function void collect_snapshots(bit closing);
       int index = 0;
       while (index < window_numbers.size()) begin
         int number = window_numbers[index];
-        int size = snapshot_options[number].size();
-        if ((closing || window_first[index] <= words) && (size == 0 || snapshot_options[number][size-1] != live))
-          snapshot_options[number].push_back(live);
+        if (closing || window_first[index] <= words)
+          add_option(number);
         if (closing || window_last[index] <= words) begin
           window_numbers.delete(index);
           window_first.delete(index);
@@ -558,8 +584,11 @@ package ed_model_pkg;
 
     // snapshots already compared with the design need not be kept
     function void forget_snapshots();
-      if (window_numbers.size() == 0)
+      if (window_numbers.size() == 0) begin
         snapshot_options.delete();
+        option_first.delete();
+        option_last.delete();
+      end
     endfunction
 
     function bit same_state(ed_lane_model other);
@@ -585,7 +614,9 @@ package ed_model_pkg;
         if (!other.snapshot_options.exists(number) || snapshot_options[number].size() != other.snapshot_options[number].size())
           return 0;
         for (int k = 0; k < snapshot_options[number].size(); k++)
-          if (snapshot_options[number][k] != other.snapshot_options[number][k])
+          if (snapshot_options[number][k] != other.snapshot_options[number][k] ||
+              option_first[number][k] != other.option_first[number][k] ||
+              option_last[number][k] != other.option_last[number][k])
             return 0;
       end
       foreach (events[i])

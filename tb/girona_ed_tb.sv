@@ -14,6 +14,7 @@ module girona_ed_tb;
   localparam bit [15:0] ADDRESS_ID = 16'h0000;
   localparam bit [15:0] ADDRESS_CONTROL = 16'h0004;
   localparam bit [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam bit [15:0] ADDRESS_GLOBAL_COMMAND = 16'h000C;
   localparam bit [15:0] ADDRESS_RING_CONTROL = 16'h0010;
   localparam bit [15:0] ADDRESS_RING_COMMAND = 16'h0014;
   localparam bit [15:0] ADDRESS_RING_STATUS = 16'h0018;
@@ -35,6 +36,10 @@ module girona_ed_tb;
   localparam int AHB_ERROR = 1;
   localparam int AHB_RESET = 2;
   localparam int AHB_TIMEOUT = 3;
+
+  // a word reaches the checker up to this many core cycles later on one forwarded-clock phase than on
+  // another, so snapshots of lanes on clocks of their own are matched to one core cycle within it
+  localparam int CYCLE_SLACK = 3;
 
   localparam int RULE_EVERY = 0;
   localparam int RULE_PAIR = 1;
@@ -187,6 +192,7 @@ module girona_ed_tb;
     counter_set_t seen;
     bit [2:0] high_read;
     longint ready_symbols;
+    string command;
   } snapshot_check_t;
 
   ed_lane_model candidates [LANES][$];
@@ -194,6 +200,10 @@ module girona_ed_tb;
   longint fed_symbols [LANES];
   int snapshot_commands [LANES];
   int lane_config [LANES];
+  counter_set_t last_seen [LANES];
+  bit [2:0] last_high [LANES];
+  // core cycle in which each line word was captured, by its first symbol over LINE_SYMBOLS
+  longint capture_cycle [LANES][longint];
   int lock_threshold [LANES];
   int unlock_threshold [LANES];
 
@@ -544,6 +554,7 @@ module girona_ed_tb;
     function void capture_edge(int lane);
       if (!driven_valid[lane])
         return;
+      capture_cycle[lane][(fed_symbols[lane] + LINE_SYMBOLS * pending_words[lane].size()) / LINE_SYMBOLS] = core_cycles;
       pending_words[lane].push_back(driven_word[lane]);
       while (pending_words[lane].size() > LAG_WORDS)
         feed_one(lane);
@@ -878,7 +889,7 @@ module girona_ed_tb;
           else if (reason == "")
             reason = mismatch;
         end
-        keep_matching(lane, kept, $sformatf("snapshot %0d", item.number), reason);
+        keep_matching(lane, kept, $sformatf("%ssnapshot %0d", item.command, item.number), reason);
       end
     endfunction
 
@@ -978,7 +989,7 @@ module girona_ed_tb;
     endtask
 
     // the snapshot registers of the last snapshot command, checked against the model's histories
-    task read_snapshot(int lane, bit exact, bit [2:0] high_read, output counter_set_t seen);
+    task read_snapshot(int lane, bit exact, bit [2:0] high_read, output counter_set_t seen, input string command = "");
       snapshot_check_t item;
       bit [31:0] low;
       bit [31:0] high;
@@ -999,6 +1010,9 @@ module girona_ed_tb;
       item.seen.bit_errors = values[1];
       item.seen.symbol_errors = values[2];
       item.high_read = high_read;
+      item.command = command == "" ? "" : {command, " "};
+      last_seen[lane] = item.seen;
+      last_high[lane] = high_read;
       item.ready_symbols = gen_symbols[lane] + 2 * LINE_SYMBOLS;
       snapshot_checks[lane].push_back(item);
       seen = item.seen;
@@ -1446,6 +1460,268 @@ module girona_ed_tb;
     endfunction
 
 
+    // global commands
+
+    // LANE_COMMAND (snapshot and clear bits) and GLOBAL_COMMAND writes with no pause between them; each lane
+    // takes a write's actions within that write's window, registered before the next write starts
+    task command_sequence(ahb_step_t steps [$]);
+      foreach (steps[k]) begin
+        ahb_result_t result;
+        longint symbols_first [LANES];
+        bit [LANES-1:0] lanes;
+        bit [1:0] bits;
+        for (int lane = 0; lane < LANES; lane++)
+          symbols_first[lane] = gen_symbols[lane];
+        ahb_transfer(1, steps[k].address, steps[k].data, 3'd2, result);
+        if (result.status != AHB_OKAY)
+          fail($sformatf("command 0x%0h to 0x%04h: response %0d", steps[k].data, steps[k].address, result.status));
+        if (steps[k].address == ADDRESS_GLOBAL_COMMAND) begin
+          lanes = steps[k].data[7:0];
+          bits = steps[k].data[9:8];
+        end
+        else begin
+          lanes = 1 << ((steps[k].address - 16'h0100) / 16'h0040);
+          bits = steps[k].data[1:0];
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          // the words of 8 more core cycles, as lane_command waits
+          longint symbols_last = gen_symbols[lane] + LINE_SYMBOLS * (16 * core_half_ps / fwd_period_ps[lane] + 1);
+          if (!lanes[lane] || bits == 0)
+            continue;
+          windowed_action(lane, bits == 2'b11 ? ACTION_SNAPSHOT_CLEAR : bits[0] ? ACTION_SNAPSHOT : ACTION_CLEAR, 0, 0,
+                          symbols_first[lane], symbols_last, 0);
+          if (bits[0])
+            snapshot_commands[lane]++;
+        end
+      end
+      wait_core(8);
+    endtask
+
+    task global_command(bit [31:0] value);
+      ahb_step_t steps [$];
+      steps.push_back('{1, ADDRESS_GLOBAL_COMMAND, value});
+      command_sequence(steps);
+    endtask
+
+    // low words of the last snapshots, then the models' words up to the end of their windows
+    task read_snapshots(bit [LANES-1:0] lanes, string command);
+      counter_set_t seen;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane])
+          read_snapshot(lane, 0, 3'b000, seen, command);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int edges = 0;
+        if (!lanes[lane])
+          continue;
+        while (snapshot_checks[lane].size() > 0 && lane_active[lane] && edges < 1000) begin
+          @(posedge fwd_clk[lane]);
+          edges++;
+        end
+        if (snapshot_checks[lane].size() > 0)
+          drain_models(lane);
+      end
+    endtask
+
+    task expect_snapshots_kept(bit [LANES-1:0] lanes, string what);
+      bit [15:0] offsets [3] = '{OFFSET_BIT_COUNT, OFFSET_BIT_ERRORS, OFFSET_SYMBOL_ERRORS};
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit [63:0] kept [3];
+        if (!lanes[lane])
+          continue;
+        kept = '{last_seen[lane].bits, last_seen[lane].bit_errors, last_seen[lane].symbol_errors};
+        for (int k = 0; k < 3; k++) begin
+          bit [31:0] value;
+          reg_read(lane_address(lane, offsets[k]), value);
+          check(value == kept[k][31:0],
+                $sformatf("%s: lane %0d snapshot changed outside the mask (0x%04h holds 0x%0h, was 0x%0h)", what, lane,
+                          lane_address(lane, offsets[k]), value, kept[k][31:0]));
+        end
+      end
+    endtask
+
+    // stream positions and capture cycles around every option of the model that gives a lane's last snapshot
+    typedef struct {
+      int lane;
+      longint first;
+      longint last;
+      longint low;
+      longint high;
+    } snapshot_fit_t;
+
+    snapshot_fit_t snapshot_fits [$];
+
+    function void fit_snapshot(int lane);
+      int number = snapshot_commands[lane] - 1;
+      for (int i = 0; i < candidates[lane].size(); i++) begin
+        ed_lane_model model = candidates[lane][i];
+        if (!model.snapshot_options.exists(number))
+          continue;
+        for (int k = 0; k < model.snapshot_options[number].size(); k++) begin
+          snapshot_fit_t fit;
+          longint counted_line;
+          longint next_line;
+          if (counter_mismatch(model.snapshot_options[number][k], last_seen[lane], last_high[lane]) != "")
+            continue;
+          fit.lane = lane;
+          fit.first = model.option_first[number][k];
+          fit.last = model.option_last[number][k];
+          // from the word that completed the last counted check word to the one that completed the next
+          counted_line = (fit.first - 1) / LINE_SYMBOLS;
+          next_line = (fit.last + CHECK_SYMBOLS - 1) / LINE_SYMBOLS;
+          fit.low = fit.first > model.origin && capture_cycle[lane].exists(counted_line) ?
+                    capture_cycle[lane][counted_line] : -1;
+          fit.high = capture_cycle[lane].exists(next_line) ? capture_cycle[lane][next_line] : core_cycles + 1000;
+          snapshot_fits.push_back(fit);
+        end
+      end
+    endfunction
+
+    function bit fits_position(bit [LANES-1:0] lanes, longint position);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit found = 0;
+        if (!lanes[lane])
+          continue;
+        foreach (snapshot_fits[f])
+          if (snapshot_fits[f].lane == lane && snapshot_fits[f].first <= position &&
+              position <= snapshot_fits[f].last && (position - snapshot_fits[f].first) % CHECK_SYMBOLS == 0)
+            found = 1;
+        if (!found)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit fits_cycle(bit [LANES-1:0] lanes, longint cycle);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit found = 0;
+        if (!lanes[lane])
+          continue;
+        foreach (snapshot_fits[f])
+          if (snapshot_fits[f].lane == lane && snapshot_fits[f].low <= cycle &&
+              cycle <= snapshot_fits[f].high + CYCLE_SLACK)
+            found = 1;
+        if (!found)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function void keep_at_positions(int lane, longint positions [$], string what);
+      int number = snapshot_commands[lane] - 1;
+      ed_lane_model kept [$];
+      if (positions.size() == 0)
+        return;
+      for (int i = 0; i < candidates[lane].size(); i++) begin
+        ed_lane_model model = candidates[lane][i];
+        bit found = 0;
+        if (!model.snapshot_options.exists(number))
+          continue;
+        for (int k = 0; k < model.snapshot_options[number].size() && !found; k++)
+          if (counter_mismatch(model.snapshot_options[number][k], last_seen[lane], last_high[lane]) == "")
+            foreach (positions[p])
+              if (model.option_first[number][k] <= positions[p] && positions[p] <= model.option_last[number][k])
+                found = 1;
+        if (found)
+          kept.push_back(model);
+      end
+      keep_matching(lane, kept, what, "no history takes the snapshot at the lanes' common position");
+    endfunction
+
+    // The last snapshots of the lanes must hold the model's counts of one core cycle. Lanes in lockstep check
+    // each word in the same cycle and must stand at one stream position; other lanes are matched by the capture
+    // cycles of their words.
+    function void check_one_cycle(bit [LANES-1:0] lanes, bit lockstep, string what, bit expect_apart = 0);
+      bit fits = 0;
+      longint common [$];
+      longint earliest = -1;
+      longint latest = -1;
+      snapshot_fits.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int size = snapshot_fits.size();
+        if (!lanes[lane])
+          continue;
+        fit_snapshot(lane);
+        if (snapshot_fits.size() == size) begin
+          fail($sformatf("%s: lane %0d snapshot matches the model at no word", what, lane));
+          return;
+        end
+        if (earliest < 0 || snapshot_fits[size].low < earliest)
+          earliest = snapshot_fits[size].low;
+        if (snapshot_fits[size].low > latest)
+          latest = snapshot_fits[size].low;
+      end
+      foreach (snapshot_fits[f]) begin
+        if (lockstep) begin
+          for (longint position = snapshot_fits[f].first; position <= snapshot_fits[f].last; position += CHECK_SYMBOLS)
+            if (fits_position(lanes, position)) begin
+              common.push_back(position);
+              fits = 1;
+            end
+        end
+        else if (fits_cycle(lanes, snapshot_fits[f].low) || fits_cycle(lanes, snapshot_fits[f].high))
+          fits = 1;
+        if (fits && !lockstep)
+          break;
+      end
+      // in lockstep, a history of one lane that puts the snapshot elsewhere is dropped
+      if (fits && !expect_apart)
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane])
+            keep_at_positions(lane, common, what);
+      if (expect_apart) begin
+        note($sformatf("%s: lanes 0x%02h took their snapshots over %0d core cycles", what, lanes, latest - earliest));
+        check(!fits, $sformatf("%s: lanes 0x%02h fit one core cycle, so the check cannot tell their cycles apart",
+                               what, lanes));
+      end
+      else begin
+        if (!fits)
+          foreach (snapshot_fits[f])
+            $display("  lane %0d snapshot fits symbols %0d to %0d, captured in core cycles %0d to %0d",
+                     snapshot_fits[f].lane, snapshot_fits[f].first, snapshot_fits[f].last, snapshot_fits[f].low,
+                     snapshot_fits[f].high);
+        check(fits, $sformatf("%s: the snapshots of lanes 0x%02h hold the counts of no one core cycle", what, lanes));
+      end
+    endfunction
+
+    // Lanes cleared together count the same words up to a common snapshot. On clocks of their own, the words
+    // counted span the same time to within a line word and the slack at either end.
+    function void check_counted_together(bit [LANES-1:0] lanes, bit lockstep, string what);
+      longint fewest = -1;
+      longint most = -1;
+      longint shortest = -1;
+      longint longest = -1;
+      longint limit = lockstep ? 0 : 2 * (LINE_PERIOD_PS + CYCLE_SLACK * 2 * core_half_ps);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint bits = last_seen[lane].bits[31:0];
+        longint span = bits / CHECK_BITS * CHECK_SYMBOLS * fwd_period_ps[lane] / LINE_SYMBOLS;
+        if (!lanes[lane])
+          continue;
+        if (fewest < 0 || bits < fewest)
+          fewest = bits;
+        if (bits > most)
+          most = bits;
+        if (shortest < 0 || span < shortest)
+          shortest = span;
+        if (span > longest)
+          longest = span;
+      end
+      check(lockstep ? most == fewest : longest - shortest <= limit,
+            $sformatf("%s: lanes 0x%02h counted %0d to %0d bits, words of %0d to %0d ps, since one clear", what, lanes,
+                      fewest, most, shortest, longest));
+    endfunction
+
+    // lanes on one period, started together, capture every word in the same core cycle
+    function void check_lockstep(bit [LANES-1:0] lanes);
+      longint word = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && (word < 0 || fed_symbols[lane] / LINE_SYMBOLS + pending_words[lane].size() - 1 < word))
+          word = fed_symbols[lane] / LINE_SYMBOLS + pending_words[lane].size() - 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane])
+          check(capture_cycle[lane].exists(word) && capture_cycle[lane][word] == capture_cycle[0][word],
+                $sformatf("lane %0d does not capture line word %0d in the core cycle of lane 0", lane, word));
+    endfunction
+
     task wait_word(int lane, longint word);
       while (next_word(lane) < word)
         @(posedge fwd_clk[lane]);
@@ -1480,10 +1756,21 @@ module girona_ed_tb;
       wait_core(1000);
       for (int lane = 0; lane < LANES; lane++)
         read_counts(lane, 0, lane == 0 ? 3'b111 : 3'b000);
+      check_one_cycle('1, 0, "LANE_COMMAND snapshots one lane at a time", 1);
+
+      // lanes 0, 2, 5 and 7 read out and restarted together
+      global_command(32'h0000_03A5);
+      read_snapshots(8'hA5, "GLOBAL_COMMAND 0x3a5");
+      check_one_cycle(8'hA5, 0, "GLOBAL_COMMAND 0x3a5");
+      expect_snapshots_kept(8'h5A, "GLOBAL_COMMAND 0x3a5");
       calibrate_time();
       wait_word(0, 1800);
       for (int lane = 0; lane < LANES; lane++)
         check_histograms(lane, lane == 3 ? 2 : 0);
+      global_command(32'h0000_01FF);
+      read_snapshots('1, "GLOBAL_COMMAND 0x1ff");
+      check_one_cycle('1, 0, "GLOBAL_COMMAND 0x1ff");
+      check_counted_together(8'hA5, 0, "GLOBAL_COMMAND 0x1ff after 0x3a5");
       for (int lane = 0; lane < LANES; lane++)
         read_counts(lane, 0, 3'b000);
 
@@ -1499,6 +1786,80 @@ module girona_ed_tb;
               $sformatf("workload: %s hits on one bin at spacings 1 to 5 not all reached (0b%05b)",
                         table_index == 0 ? "transition" : "interval", spacings[table_index][5:1]));
       end
+    endtask
+
+    task test_global();
+      int choices [LANES] = '{4, 6, 0, 7, 2, 5, 1, 3};
+      int spacings [LANES] = '{0, 96, 48, 24, 12, 64, 32, 16};
+      ahb_step_t steps [$];
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+
+      // one period and phase for every lane, so that the lanes check each word in the same core cycle
+      for (int lane = 0; lane < LANES; lane++) begin
+        fwd_period_ps[lane] = LINE_PERIOD_PS;
+        start_lane(lane, lane[0], choices[lane], 2'(lane), 4);
+        if (spacings[lane] > 0)
+          plan_scattered_errors(lane, lock_word(lane) + 4, lock_word(lane) + 9000, spacings[lane]);
+      end
+      start_lanes('1);
+      for (int lane = 0; lane < LANES; lane++)
+        wait_word(lane, lock_word(lane) + 40);
+      check_lockstep('1);
+
+      // one LANE_COMMAND write a lane puts a bridge crossing between the snapshots
+      steps = '{'{1, lane_address(0, OFFSET_COMMAND), 32'h1}, '{1, lane_address(3, OFFSET_COMMAND), 32'h1},
+                '{1, lane_address(7, OFFSET_COMMAND), 32'h1}};
+      command_sequence(steps);
+      read_snapshots(8'h89, "LANE_COMMAND");
+      check_one_cycle(8'h89, 1, "LANE_COMMAND snapshots one lane at a time", 1);
+
+      // lane 2 cleared just before a snapshot of every lane
+      steps = '{'{1, lane_address(2, OFFSET_COMMAND), 32'h2}, '{1, ADDRESS_GLOBAL_COMMAND, 32'h1FF}};
+      command_sequence(steps);
+      read_snapshots('1, "GLOBAL_COMMAND 0x1ff");
+      check_one_cycle('1, 1, "GLOBAL_COMMAND 0x1ff");
+      check(last_seen[2].bits < last_seen[0].bits,
+            $sformatf("GLOBAL_COMMAND 0x1ff: lane 2 snapshot holds %0d bits, not only those after its own clear",
+                      last_seen[2].bits));
+
+      // every lane read out and restarted, lane 5 snapshot just after
+      steps = '{'{1, ADDRESS_GLOBAL_COMMAND, 32'h3FF}, '{1, lane_address(5, OFFSET_COMMAND), 32'h1}};
+      command_sequence(steps);
+      read_snapshots('1, "GLOBAL_COMMAND 0x3ff");
+      check_one_cycle(8'hDF, 1, "GLOBAL_COMMAND 0x3ff");
+      check(last_seen[5].bits < last_seen[0].bits,
+            $sformatf("lane 5 snapshot after GLOBAL_COMMAND 0x3ff holds %0d bits, not only those after the clear",
+                      last_seen[5].bits));
+
+      // no lane, no command bit, and unused bits around both
+      steps = '{'{1, ADDRESS_GLOBAL_COMMAND, 32'h0000_0300}, '{1, ADDRESS_GLOBAL_COMMAND, 32'h0000_00FF},
+                '{1, ADDRESS_GLOBAL_COMMAND, 32'hFFFF_FCFF}};
+      command_sequence(steps);
+      expect_snapshots_kept(8'h81, "GLOBAL_COMMAND with no lane or no command");
+
+      global_command(32'hFFFF_FD5A);
+      read_snapshots(8'h5A, "GLOBAL_COMMAND 0xfffffd5a");
+      check_one_cycle(8'h5A, 1, "GLOBAL_COMMAND 0xfffffd5a");
+      check_counted_together(8'h5A, 1, "GLOBAL_COMMAND 0xfffffd5a after 0x3ff");
+      expect_snapshots_kept(8'hA5, "GLOBAL_COMMAND 0xfffffd5a");
+
+      // clear lanes 0 and 7 alone, then take every lane
+      steps = '{'{1, ADDRESS_GLOBAL_COMMAND, 32'hFFFF_FE81}, '{1, ADDRESS_GLOBAL_COMMAND, 32'h0000_01FF}};
+      command_sequence(steps);
+      read_snapshots('1, "GLOBAL_COMMAND 0x1ff");
+      check_one_cycle('1, 1, "GLOBAL_COMMAND 0x1ff");
+      check_counted_together(8'h81, 1, "GLOBAL_COMMAND 0x1ff after 0xfffffe81");
+      check_counted_together(8'h7E, 1, "GLOBAL_COMMAND 0x1ff after 0x3ff");
+      check(last_seen[0].bits < last_seen[1].bits,
+            $sformatf("GLOBAL_COMMAND 0xfffffe81: lane 0 counted %0d bits, not only those after the clear",
+                      last_seen[0].bits));
+
+      check_lockstep('1);
+      checkpoint('1, 1, -1, "global commands");
+      for (int lane = 0; lane < LANES; lane++)
+        check_drops(lane, 0);
     endtask
 
     task command_at_edge(int lane, bit [3:0] bits, longint hclk_edge);
@@ -2083,7 +2444,7 @@ module girona_ed_tb;
     // register map behaviour, on lanes 6 and 7 with their streams stopped
     task check_register_access();
       ahb_result_t result;
-      bit [15:0] unmapped [10] = '{16'h000C, 16'h001C, 16'h0048, 16'h0080, 16'h00FC, 16'h0114, 16'h0130,
+      bit [15:0] unmapped [10] = '{16'h004C, 16'h001C, 16'h0048, 16'h0080, 16'h00FC, 16'h0114, 16'h0130,
                                   16'h0300, 16'h3000, 16'hC000};
       reg_write(ADDRESS_CONTROL, 32'h0);
       reg_expect(ADDRESS_CONTROL, 32'h0, "CONTROL");
@@ -2103,6 +2464,7 @@ module girona_ed_tb;
       // write-only registers read 0, read-only registers ignore writes
       reg_expect(ADDRESS_RING_COMMAND, 0, "RING_COMMAND");
       reg_expect(lane_address(7, OFFSET_COMMAND), 0, "LANE_COMMAND");
+      reg_expect(ADDRESS_GLOBAL_COMMAND, 0, "GLOBAL_COMMAND");
       reg_write(ADDRESS_ID, 32'h0);
       reg_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
       reg_write(ADDRESS_STATUS, 32'hFF);
@@ -2954,6 +3316,7 @@ module girona_ed_tb;
       "ring": tb.test_ring();
       "resets": tb.test_resets();
       "random": tb.test_random();
+      "global": tb.test_global();
       default: tb.fail($sformatf("no test named %s", name));
     endcase
     tb.finish_run();
