@@ -372,7 +372,8 @@ module ed_regs (
   // command pulses
   // LANE_COMMAND gives the snapshot and the counter clear in one cycle: the lane's snapshot takes the counts of that
   // edge while the clear zeroes them, so a write of 0x3 loses only the word of the clear's cycle. The bank clear and
-  // the restart follow one cycle later.
+  // the restart follow one cycle later. GLOBAL_COMMAND drives the same flops for every lane in its mask, so the
+  // masked lanes see their pulses on one and the same edge.
   always_ff @(posedge clk) begin
     late_lane <= decoded_lane;
     late_command <= decoded_data[3:2];
@@ -398,6 +399,12 @@ module ed_regs (
       if (write_now && decoded_lane_set && decoded_offset[3:0] == 4'h3) begin
         cmd_snapshot[decoded_lane] <= decoded_data[0];
         cmd_clear[decoded_lane] <= decoded_data[1];
+      end
+      if (write_now && decoded_global && decoded_offset == 6'h03) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          cmd_snapshot[lane] <= decoded_data[lane] && decoded_data[8];
+          cmd_clear[lane] <= decoded_data[lane] && decoded_data[9];
+        end
       end
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_write[lane] && write_offset == 4'h0) begin
