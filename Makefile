@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 THREADS ?= 8
 export THREADS
 
-.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush pictures clean FORCE
+.PHONY: all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -144,7 +144,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-vt xprop event-latency scan-flush skew flat-timing equiv; do \
+	for check in check-floorplan check-vt xprop event-latency global-command scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -314,6 +314,11 @@ event-latency:
 	$(event_latency) --test errors --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	$(event_latency) --test workload --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	exit $$status
+
+# GLOBAL_COMMAND in the bench's global and workload runs, which pass on the RTL and must fail on release 1.0's
+# register block, at the snapshot of their first global write
+global-command:
+	@python3 scripts/global_command.py --sim "$(SIM)" --release rtl/release-1.0/ed_regs.sv --out $(BUILD)/global_command
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share
 check-vt: $(call check_files,def)
