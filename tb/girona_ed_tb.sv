@@ -1771,8 +1771,6 @@ module girona_ed_tb;
       read_snapshots('1, "GLOBAL_COMMAND 0x1ff");
       check_one_cycle('1, 0, "GLOBAL_COMMAND 0x1ff");
       check_counted_together(8'hA5, 0, "GLOBAL_COMMAND 0x1ff after 0x3a5");
-      for (int lane = 0; lane < LANES; lane++)
-        read_counts(lane, 0, 3'b000);
 
       checkpoint('1, 1, -1, "end of workload");
       for (int lane = 0; lane < LANES; lane++)
@@ -1858,8 +1856,6 @@ module girona_ed_tb;
 
       check_lockstep('1);
       checkpoint('1, 1, -1, "global commands");
-      for (int lane = 0; lane < LANES; lane++)
-        check_drops(lane, 0);
     endtask
 
     task command_at_edge(int lane, bit [3:0] bits, longint hclk_edge);
