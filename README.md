@@ -17,11 +17,13 @@ an empty pending list, both die-area goals met and the record check holding ever
 [runs/signoff.csv](runs/signoff.csv), then every one of the project's own checks. `make handoff` then gathered
 all 40 hand-off views, and `signoff run --release` printed SIGNOFF PASS on both levels
 ([runs/release.rst](runs/release.rst)). In that clone the sign-off's lock check had no locked limits to compare
-(N/A); in the working repository it passed on both levels. The RTL is frozen at commit 1fc70e9
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures come from run R11 and the release run, recorded in
-[runs/outline.rst](runs/outline.rst) and [runs/release.rst](runs/release.rst), unless a row names another run;
-[runs/index.rst](runs/index.rst) has the table of all runs. Commits after afb9a1d change only documents and
-records.
+(N/A); in the working repository it passed on both levels. The RTL is frozen at commit 1fc70e9, with one change
+since, GLOBAL_COMMAND of release 1.1 at commit f03621e ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures
+come from run R11 and the release run, recorded in [runs/outline.rst](runs/outline.rst) and
+[runs/release.rst](runs/release.rst), unless a row names another run; [runs/index.rst](runs/index.rst) has the
+table of all runs. Commits after afb9a1d change only documents and records, except release 1.1's specification,
+RTL, testbench and check of GLOBAL_COMMAND. The layout's functional ECO for it is not done, so the layout and the
+figures below are release 1.0's.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -48,7 +50,7 @@ records.
 | Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | sign-off mutants, R11 |
 | Power (no target) | lane 10.28 mW, block 265.4 mW in the workload run | sign-off power, release run |
 
-What is closed: the specification (doc/), the RTL, the reference model and testbench (all ten runs pass), the
+What is closed: the specification (doc/), the RTL, the reference model and testbench (all runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
 the hand-off views (`make handoff`: each level's GDS, DEF, netlist, one SPEF for all corners, constraints as
 resolved and referred to the clock pins at each corner, LEF abstract, pin order and a Liberty view per corner and
@@ -58,6 +60,7 @@ pass on R11, the block's timing its shift mode through the lane's shift views. T
 simulation, the event-to-write latency and exact counting of the histogram banks on the RTL, the scan shift
 through every chain of both levels, the skew script, flat timing across the hierarchy in both modes at SS and
 FF, and equivalence of both levels' last netlists to the RTL. Each is seen to fail on a bad case in tests/cases.
+`make global-command`, added with release 1.1, passes on the RTL and rejects release 1.0's register block.
 
 What is open:
 - Global routing leaves one gcell edge over its adjusted capacity: the lane's at its first route, and the
@@ -83,6 +86,8 @@ What is open:
   counter), the overflow synchronizer's reset, the FIFO reset synchronizer's test-mode input, one comparison of
   the search and one gearbox slot select; in the block, one gearbox slot select of lane 5. Both levels meet the
   bars (lane 27 of 30 and 18 of 20, block 30 of 30 and 19 of 20).
+- Release 1.1 (GLOBAL_COMMAND) has no layout yet, and its block mutant run leaves a second control survivor in
+  the lane's search, 18 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Use
 
@@ -91,6 +96,7 @@ What is open:
     make port-insertion # clock insertion at the port budgets' reference registers, and the SDC by corner
     make signoff        # layout, the whole sign-off of both levels, then the project's own checks
     make event-latency  # event-to-write latency and exact bin counts on the RTL, with its bad cases
+    make global-command # GLOBAL_COMMAND runs on the RTL, and their failure on release 1.0's register block
     make pictures       # layout pictures of the routed levels
     make ci             # the test command
 
