@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency scan-flush mutant-proofs pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,7 +184,7 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in release-1.0-check eco-timing check-floorplan check-vt xprop event-latency mutant-proofs scan-flush skew flat-timing equiv; do \
+	for check in release-1.0-check eco-timing check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -411,6 +411,11 @@ mutant-proofs:
 	$(mutant_proof) overflow_seen_inverted --expect differ || status=1; \
 	$(mutant_proof) fifo_reset_test_pin_high --expect differ || status=1; \
 	exit $$status
+
+# GLOBAL_COMMAND in the bench's global and workload runs, which pass on the RTL and must fail on release 1.0's
+# register block, at the snapshot of their first global write
+global-command:
+	@python3 scripts/global_command.py --sim "$(SIM)" --release rtl/release-1.0/ed_regs.sv --out $(BUILD)/global_command
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share
 check-vt: $(call check_files,def)

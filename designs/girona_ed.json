@@ -66,6 +66,7 @@
       "+test=ring",
       "+test=resets",
       "+test=corners",
+      "+test=global",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
