@@ -400,8 +400,8 @@ event-latency:
 	$(event_latency) --test workload --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	exit $$status
 
-# sequential proofs that two of the lane's surviving mutants change no output of the FIFO side under the
-# specification's rules, and the proofs' bad cases, mutants that the bench catches, which must be told apart
+# sequential proofs that surviving mutants change no output of the lane's FIFO side or search side under the
+# specification's rules, and the proofs' bad cases, mutants that differ, which must be told apart
 mutant_proof = python3 tests/mutants/prove_mutant.py --out $(BUILD)/mutant_proofs
 
 mutant-proofs:
@@ -410,6 +410,9 @@ mutant-proofs:
 	$(mutant_proof) fifo_reset_test_pin_low --expect equal || status=1; \
 	$(mutant_proof) overflow_seen_inverted --expect differ || status=1; \
 	$(mutant_proof) fifo_reset_test_pin_high --expect differ || status=1; \
+	$(mutant_proof) unit_restart_high --expect equal || status=1; \
+	$(mutant_proof) unit_restart_low --expect differ || status=1; \
+	$(mutant_proof) unit_tally_stuck --expect differ || status=1; \
 	exit $$status
 
 # GLOBAL_COMMAND in the bench's global and workload runs, which pass on the RTL and must fail on release 1.0's

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a mutant of the lane's FIFO side equal to the design at every output of that side, or show it is not."""
+"""Prove a mutant of a side of the lane equal to the design at every output of that side, or show it is not."""
 
 import argparse
 import pathlib
@@ -9,8 +9,32 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
-RTL = ["ed_clock_mux.sv", "ed_reset_sync.sv", "ed_sync.sv", "ed_fifo.sv"]
-MODULES = r"\b(ed_clock_mux|ed_reset_sync|ed_sync|ed_fifo|fifo_side)\b"
+
+# The FIFO side (clock muxes, reset synchronizers and input FIFO) is proved with PDR from a start of zeros. The
+# search side (the search and hypothesis unit 6) is proved by k-induction with the miter's invariants, from any
+# start, and its depth of 10 steps lets the base case reach the bad cases' differences behind the reset.
+SIDES = {
+    "fifo": {
+        "rtl": ["ed_clock_mux.sv", "ed_reset_sync.sv", "ed_sync.sv", "ed_fifo.sv"],
+        "shared": [],
+        "modules": r"\b(ed_clock_mux|ed_reset_sync|ed_sync|ed_fifo|fifo_side)\b",
+        "side": "fifo_side.sv",
+        "miter": "fifo_miter",
+        "engine": "abc pdr",
+        "depth": None,
+        "start": "setundef -zero -init",
+    },
+    "search": {
+        "rtl": ["ed_clock_gate.sv", "ed_hypothesis.sv", "ed_search.sv"],
+        "shared": ["ed_prbs_pkg.sv"],
+        "modules": r"\b(ed_clock_gate|ed_hypothesis|ed_search|search_side)\b",
+        "side": "search_side.sv",
+        "miter": "search_miter",
+        "engine": "smtbmc yices",
+        "depth": 10,
+        "start": "setundef -zero",
+    },
+}
 
 
 def replace_once(text, old, new):
@@ -49,15 +73,35 @@ def fifo_reset_test_pin(level):
     return mutate
 
 
-# name: mutation, whether the specification's functional rules are assumed, and what the mutant check called it
+# the side holds unit 6 alone, so the term is changed for that unit only
+def unit_restart_term(value):
+    def mutate(sources):
+        sources["ed_search.sv"] = replace_once(
+            sources["ed_search.sv"], "decode_enable[i] = active && !search_restart && used[i] && !frozen[i];",
+            f"decode_enable[i] = active && (i == 6 ? 1'b{value} : !search_restart) && used[i] && !frozen[i];")
+    return mutate
+
+
+def tally_stuck(sources):
+    sources["ed_hypothesis.sv"] = replace_once(sources["ed_hypothesis.sv"], "tally[k-1] = left[k-1] | right[k-1];",
+                                               "tally[k-1] = 1'b1;")
+
+
+# name: side, mutation, whether the specification's functional rules are assumed, and what the mutant check called it
 MUTANTS = {
-    "overflow_sync_reset": (overflow_sync_reset, True,
+    "overflow_sync_reset": ("fifo", overflow_sync_reset, True,
                             "u_fifo.u_overflow_sync.rst_n stuck at 1 in 'if (!rst_n) begin'"),
-    "overflow_seen_inverted": (overflow_seen_inverted, True, "u_fifo.overflow_seen inverted"),
-    "fifo_reset_test_pin_low": (fifo_reset_test_pin(0), False,
+    "overflow_seen_inverted": ("fifo", overflow_seen_inverted, True, "u_fifo.overflow_seen inverted"),
+    "fifo_reset_test_pin_low": ("fifo", fifo_reset_test_pin(0), False,
                                 "test_mode stuck at 0 at pin A of u_fifo_reset_sync.u_test_mode_inv"),
-    "fifo_reset_test_pin_high": (fifo_reset_test_pin(1), False,
+    "fifo_reset_test_pin_high": ("fifo", fifo_reset_test_pin(1), False,
                                  "test_mode stuck at 1 at pin A of u_fifo_reset_sync.u_test_mode_inv"),
+    "unit_restart_high": ("search", unit_restart_term(1), True,
+                          "'!search_restart' stuck at 1 in the logic of g_unit[6].u_hypothesis.decode_enable"),
+    "unit_restart_low": ("search", unit_restart_term(0), True,
+                         "'!search_restart' stuck at 0 in the logic of g_unit[6].u_hypothesis.decode_enable"),
+    "unit_tally_stuck": ("search", tally_stuck, True,
+                         "'left[k-1] | right[k-1]' stuck at 1 in every call in g_unit[6].u_hypothesis.reseed"),
 }
 
 
@@ -68,58 +112,73 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build" / "mutant_proofs"))
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
-    mutate, rules, change = MUTANTS[args.mutant]
+    side_name, mutate, rules, change = MUTANTS[args.mutant]
+    side = SIDES[side_name]
 
     work = pathlib.Path(args.out) / args.mutant
     for folder in ("design", "mutant"):
         (work / folder).mkdir(parents=True, exist_ok=True)
 
-    # the design as it stands, and a renamed copy that carries the mutant
-    sources = {name: (ROOT / "rtl" / name).read_text() for name in RTL}
-    sources["fifo_side.sv"] = (HERE / "fifo_side.sv").read_text()
+    # the design as it stands, and a renamed copy that carries the mutant; packages are read once
+    sources = {name: (ROOT / "rtl" / name).read_text() for name in side["rtl"]}
+    sources[side["side"]] = (HERE / side["side"]).read_text()
+    for name in side["shared"]:
+        (work / "design" / name).write_text((ROOT / "rtl" / name).read_text())
     for name, text in sources.items():
         (work / "design" / name).write_text(text)
-    mutant = {name: re.sub(MODULES, r"\1_mutant", text) for name, text in sources.items()}
+    mutant = {name: re.sub(side["modules"], r"\1_mutant", text) for name, text in sources.items()}
     mutate(mutant)
     for name, text in mutant.items():
         (work / "mutant" / name).write_text(text)
 
-    order = RTL + ["fifo_side.sv"]
+    order = side["rtl"] + [side["side"]]
+    shared = " ".join(f"design/{name}" for name in side["shared"])
     design_files = " ".join(f"design/{name}" for name in order)
     mutant_files = " ".join(f"mutant/{name}" for name in order)
+    miter = side["miter"]
     define = "-D SPEC_RULES " if rules else ""
     (work / "cells.sv").write_text((HERE / "cells.sv").read_text())
-    (work / "fifo_miter.sv").write_text((HERE / "fifo_miter.sv").read_text())
+    (work / f"{miter}.sv").write_text((HERE / f"{miter}.sv").read_text())
+    if side_name == "fifo":
+        read = (f"read_verilog -sv cells.sv {design_files} {mutant_files}\n"
+                f"read_verilog -sv -formal {define}{miter}.sv")
+    else:
+        read = (f"read_slang --top {miter} --ignore-timing --unroll-limit 100000 -D HELPERS {define}"
+                f"cells.sv {shared} {design_files} {mutant_files} {miter}.sv")
+    depth = f"depth {side['depth']}\n" if side["depth"] else ""
     (work / "proof.sby").write_text(f"""[options]
 mode prove
-multiclock on
+{depth}multiclock on
 timeout {args.timeout}
 
 [engines]
-abc pdr
+{side["engine"]}
 
 [script]
-read_verilog -sv cells.sv {design_files} {mutant_files}
-read_verilog -sv -formal {define}fifo_miter.sv
-prep -top fifo_miter
+{read}
+prep -top {miter}
 flatten
-setundef -zero -init
+{side["start"]}
 opt_clean
 
 [files]
 cells.sv
-fifo_miter.sv
+{miter}.sv
 design
 mutant
 """)
 
     print(f"{args.mutant}: {change}")
-    print(f"  assumptions: {'functional mode and the reset rules' if rules else 'none (any inputs, test mode too)'}")
+    print(f"  assumptions: {'functional mode and the reset rules' if rules else 'none (any inputs, test mode too)'}"
+          if side_name == "fifo" else
+          f"  assumptions: functional mode (scan_en at 0), any start, reset over the first two core edges")
     run = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
     (work / "sby.log").write_text(run.stdout + run.stderr)
     status = re.findall(r"DONE \((\w+), rc=\d+\)", run.stdout)
     status = status[-1] if status else "ERROR"
     verdict = {"PASS": "equal", "FAIL": "differ"}.get(status)
+    for line in re.findall(r"failed assertion .* step \d+", run.stdout):
+        print(f"  {line}")
     print(f"  sby status {status}: {verdict or 'no answer'}, expected {args.expect} ({work / 'sby.log'})")
     if verdict is None or verdict != args.expect:
         print("  FAIL")
