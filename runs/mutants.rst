@@ -1,5 +1,5 @@
-Mutant survivors of release 1.0
-===============================
+Mutant survivors
+================
 
 The sign-off's mutant check on release 1.0 left five survivors in the lane's draw (27 of 30 caught over all
 modules, 18 of 20 in control logic) and one in the top's. Each is answered below by a bench run that catches
@@ -148,3 +148,104 @@ no mutant on.
 
 Not run: the top's mutant check (mutant 110 was reproduced by hand only), the top's own bench check (the
 same testbench and runs as the lane's), gate-level simulation of the new run and the coverage check.
+
+Release 1.1, block draw
+-----------------------
+
+Release 1.1 changed the top's register block (GLOBAL_COMMAND), so the block's mutant check draws a new set. The
+copy of its working folder read here is from a run made before the corners run was merged. It caught 30 of 31
+mutants over all modules (one set aside) and 18 of 20 in control logic, where it found one equivalent and left
+two survivors. Mutant 110 is release 1.0's lane 5 gearbox slot again, which the corners run catches. Mutant 90
+is new.
+
+====== ================================================= ======================== ==============================
+Number Change                                            Answer                   Result
+====== ================================================= ======================== ==============================
+90     ``ed_search.sv:141``: ``!search_restart`` stuck   proof                    equal under the functional
+       at 1 in the decode enable of hypothesis unit 6                             rules
+       of ``u_lane_2``
+110    ``ed_gearbox.sv:44``: ``take_slot[5]`` stuck at 1 ``+test=corners``        caught (above)
+       in ``u_lane_5``
+====== ================================================= ======================== ==============================
+
+A unit decodes a word when ``active && !search_restart && used && !frozen``. The mutant lets unit 6 decode
+the word of a cycle in which the search restarts, so its decode registers and, one edge later, its loop
+registers and error tally differ from the design's. A restart leaves the search in its seed phase, and the
+first word it takes there is decoded by every unit as a seed word. That reseeds the expected word from the
+decoded word alone, and the loop registers agree again on the edge after it. The stale error tally is
+replaced by the first window word before the count reads it, because a window's count starts two cycles
+after its first word. With eight units the search has a single round, so the best candidate keeps choice 0
+through the seed and window phases, and ``seed_word`` never shows unit 6 there. The mutant therefore cannot
+be seen at any port, and no bench run was written for it.
+
+``make mutant-proofs`` now also runs a search side: ``ed_search`` and hypothesis unit 6, wired as in
+``ed_checker`` (``tests/mutants/search_side.sv``), against a renamed copy with the mutant. The mutated net
+drives only unit 6, and unit 6's outputs go only to the search, so the search's outputs are all that the rest
+of the lane sees of the mutant. The miter compares every one of them except unit 6's own decode enable. The
+other seven units' outputs, the tracker's loss flag, the configuration, the words and the previous level are
+free inputs shared by both sides, which covers any behaviour of the rest of the lane. Registers start at any
+value, each side its own, and outputs are compared from the third core edge on. Two assumptions are made:
+
+* ``scan_en`` is 0. The *Interface specification*, section Test mode, has the chains shift while it is 1,
+  and the RTL has no chains.
+* The core reset is held over the first two core edges. Section Resets asks for 40 ns with running clocks.
+
+The clock is free, so ``test_mode`` and the clock source play no part. Sby proves the comparison by
+k-induction (smtbmc with Yices, multiclock, depth 10) together with nine invariants of the miter, each
+asserted and none assumed:
+
+============================================================= =============================================
+Invariant                                                     Holds because
+============================================================= =============================================
+Both searches hold equal registers, the group minima aside    the search reads unit 6 only where both agree
+One round and no rerun                                        eight units fill round 0
+No check pending in the seed phase                            that phase takes no window word
+Seed and window phases: nothing frozen, no round end or       a restart clears them, and they are set only
+decision, best choice 0                                       after a window
+Unit 6's decode registers differ only in the seed phase       the seed word is decoded by both sides
+Its loop registers differ only in the seed phase or on the    the seed flag reseeds both from one word
+edge after the seed word, with no count enabled
+Its error tally differs only where no count is enabled until  the first window word's loop edge replaces it
+a window word refreshes it
+The window count differs only before the first count of a     it has no reset, and the first count
+window                                                        overwrites it
+The group minima differ only until a round end writes them    they have no reset
+============================================================= =============================================
+
+The target also runs two bad cases through the same job and fails unless both are told apart: the same term
+stuck at 0, so that unit 6 never decodes, and the stuck tally of this draw's mutant 28 (which the errors run
+catches), here in every call of ``merge_tally`` in unit 6, so that the unit reseeds on every word.
+
+================================================ ========================== ======================== =========
+Run                                              Assumptions                Result                   Time
+================================================ ========================== ======================== =========
+90, ``!search_restart`` stuck at 1               ``scan_en`` 0, reset over  equal (PASS)             49 s
+                                                 two core edges
+bad case: the same term stuck at 0               the same                   differ at step 5         6 s
+bad case: mutant 28's tally in every call        the same                   differ at step 9         24 s
+================================================ ========================== ======================== =========
+
+Both bad cases fail on an invariant about unit 6, not at the outputs, since an output can differ only after a
+whole window of at least 16 words. A bounded run by hand on the stuck-at-0 case, with the invariants left out
+(abc bmc3, from a start of zeros, an earlier form of the miter), reached an output difference, ``freeze[6]``,
+at step 35 after 124 s. A second run by hand added an assertion that the two window counts agree right after
+the reset, and it failed at step 3, which shows that the start is free. PDR on the output comparison alone,
+the engine that proves the FIFO side, from a start of zeros and with ``scan_en`` free, gave no answer in 10
+minutes. The check's own proofs of mutant 90 also ended without one (its PDR log stops at frame 7 after 75 s).
+
+The present bench, all twelve runs of the block's design file with the global and corners runs, was built as
+the check builds it, on its own mutated netlist of this draw. With ``+signoff_mutant=90`` every run passes, as
+the proof says it must. The same build fails the throughput run with ``+signoff_mutant=0``, a mutant that the
+check caught there::
+
+  throughput: lane 7 snapshot 0: bits/bit errors/symbol errors expected 57888/0/0, seen 53952/11240/11240
+
+The bench is unchanged. ``signoff run signoff/girona_ed.toml --only design,bench`` on commit 7e112aa (the
+bench's files are the same on this change) passed
+design (14 of 14 items) and bench (25 of 25 items, 155 s), and reported 42 s for the runs in all, over the
+40 s of its note. The machine was running other proof jobs at the time, and the release 1.1 record has 36.0 s
+for the same runs on one pinned core.
+
+Not run: the block's mutant check (45 minutes). It does not read the project's proofs, so it still counts
+mutant 90 as a survivor, and with 110 caught by the corners run its control logic count should be 19 of 20,
+which no run here confirms.

@@ -87,7 +87,9 @@ What is open:
   the search and one gearbox slot select; in the block, one gearbox slot select of lane 5. Both levels meet the
   bars (lane 27 of 30 and 18 of 20, block 30 of 30 and 19 of 20).
 - Release 1.1 (GLOBAL_COMMAND) has no layout yet, and its block mutant run leaves a second control survivor in
-  the lane's search, 18 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+  the lane's search, 18 of 20 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). `make mutant-proofs` proves that
+  survivor equal to the design at the search's outputs, so no bench run can catch it, and the check still
+  counts it ([runs/mutants.rst](runs/mutants.rst)).
 
 ## Use
 
