@@ -10,7 +10,8 @@ specification*. DR-20 was found by the flat timing of the first routed
 block and changes the plan's clocking, DR-21 by the static-drop check of the
 routed block and DR-22 by the block's sign-off in shift mode; they change the
 plan's drop budget and the lane's pins, so they are listed here with the same
-columns.
+columns. DR-23 to DR-25 come from a review of the plan for release 1.1, the
+global counter command made by a functional patch on release 1.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,43 @@ columns.
      - The top's sign-off ``slack`` check in shift mode at SS and FF and
        its ``clocks`` check (runs R9 and R11), and the lane's pin order in
        ``make check-floorplan`` (runs R10 and R11).
+   * - DR-23
+     - After the scan swap every flop of the block is a scan flop. A spare
+       SDFHx1 beside bank 3 with D, SI, SE and CLK tied is an unclocked
+       register, which the sign-off's constraint checks reject, and the
+       floorplan check fails it as a scan flop on no chain. On a core_clk
+       leaf it is a new sink of a tree that the patch must keep.
+     - serious
+     - Release 1.1 has no spare flip-flops. The spares are a combinational
+       mix, inputs tied low, outputs unloaded.
+     - The block's whole sign-off with [frozen] on layout R12 (``clocks``,
+       ``constrained``, ``sdc`` and ``frozen`` with its clock tree item) and
+       ``make check-floorplan`` on R12.
+   * - DR-24
+     - The cones of cmd_snapshot[7:0] and cmd_clear[7:0] take
+       decoded_data[8] and decoded_data[9] to flops beside lane pins up to
+       600 µm apart. Copied from the unplaced netlist, a cone has no
+       repeaters, and a routed repair that only resizes cells on failing
+       paths leaves about 300 µm of M3 (46 fF) on an SDFHx1 output, with a
+       slew past 320 ps.
+     - serious
+     - The patch stage runs design repair and a buffer-inserting setup
+       repair on the new and changed nets alone, every released cell held.
+     - ``make eco-timing``: the cones' setup at SS and hold at FF before and
+       after the patch (run R12, in the ECO record), and the block's
+       ``electrical`` and ``slack`` checks on R12.
+   * - DR-25
+     - Loaded after routing, a whole-design hold repair (53 buffers on R11)
+       run again after the patch gives other buffers under other names and
+       sites, which the [frozen] placement check reports as moved or removed.
+       A router left free moves neighbouring nets and the clock trunk, which
+       shifts insertion against the block's 11.4 ps of hold margin while a
+       check of the tree's cells still passes.
+     - serious
+     - The patch goes onto release 1.0's repaired database before fill.
+       Released wiring is held while the new and changed nets are routed,
+       fill and GDS are made again, and the removed cells are listed under
+       the [frozen] exceptions with their reason.
+     - The [frozen] check's figures ``cells_moved`` and ``nets_rerouted``,
+       ``make skew`` in all eight placements and FF hold in the sign-off
+       (run R12, in the ECO record).

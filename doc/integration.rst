@@ -8,6 +8,38 @@ and its 20 SRAM macros. The block is placed with its south edge towards the eigh
 Its ports and registers are specified in the *Interface specification*, and
 its structure and budgets in the *Design plan*.
 
+Releases
+--------
+
+========= ============================= ======================================================
+Release   Block layout                  Change
+========= ============================= ======================================================
+1.0       R11                           first release
+1.1       R12, a functional patch on    GLOBAL_COMMAND register; 130 spare cells in ten
+          R11 before fill               clusters; no port, pin or lane change
+========= ============================= ======================================================
+
+Release 1.1 keeps release 1.0's outline, pins, pin order, placement and clock
+tree, and its lane partition byte for byte, so its floorplan, pin and timing
+interfaces are those of release 1.0. Both releases are built by make from a
+clean checkout: ``make layout`` builds release 1.1 in ``build/girona_ed``
+and, on the way, release 1.0's block in ``build/release-1.0/girona_ed``
+(``make release-1.0-final`` builds that alone).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 has spare cells for metal-only changes, in ten clusters beside
+the banks, the ring and the register block, outside the channels and the
+keep-out. Each cluster holds 13 cells, named ``spare_CLUSTER_N``: two
+INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI22x1, one
+XOR2x2 and one AO22x1 (a two-input multiplexer with a spare inverter), all of
+RVT, and a TIELOx1 (``spare_CLUSTER_tie``) that holds every input of the
+cluster low through the net ``spare_CLUSTER_low``. The outputs are unloaded.
+There are no spare flip-flops. The clusters' places are given in the *Design
+plan*, section Spare cells. A metal-only change takes a spare's inputs off
+the tie net and its output onto the new load.
+
 Deliverables
 ------------
 

@@ -661,6 +661,85 @@ LVT is the default flavour and RVT serves where timing allows. SLVT is used
 in the capture tree, the core_clk trunk and wherever a path needs it, within
 32% of cells.
 
+Release 1.1
+-----------
+
+Release 1.1 adds GLOBAL_COMMAND to the register map (see the *Interface
+specification*). One write gives every lane in its mask the snapshot and
+counter clear of LANE_COMMAND on one core cycle, so that the counts of all
+eight lanes of an 800G port come from the same edge. The pulses leave the
+existing cmd_snapshot and cmd_clear flops of ``ed_regs``, so no port, pin or
+register is added and the lane does not change.
+
+Release 1.0's layout is kept. The new RTL is synthesized, and a functional
+patch is applied to release 1.0's routed and repaired block before fill
+(stage ``5_4_functional_eco``):
+
+1. The fan-in cones of the sixteen changed flops are copied from the new
+   netlist. Flops and the named wrapper cells end a cone, and they are found
+   in the layout under the same names. Gates of the old cones that no longer
+   drive anything are removed.
+2. The new cells are placed near their pins with every released cell
+   locked. Design repair and a setup repair that may insert buffers then
+   act on the new and changed nets alone, with released cells and nets
+   marked dont_touch, followed by hold repair on the same nets.
+3. Only the new and changed nets are routed. The other released nets are
+   turned into special wiring while the router runs, so it cannot move
+   them, and are restored afterwards. Signal nets with M1 or M2 wire over a
+   new cell are left free, because the new cells' pins may need those
+   tracks. Clock nets are always held.
+4. Fill, GDS, extraction and the resolved constraints follow as for any
+   layout.
+
+The lane's netlist, GDS and views stay those of release 1.0. make rebuilds
+release 1.0's block from its own register block (``rtl/release-1.0``) under
+``build/release-1.0``, and ``make release-1.0-check`` compares it, and the
+lane, with release 1.0's hashes.
+
+Spare cells
+~~~~~~~~~~~
+
+The patch stage also places spare cells for later metal-only changes. Each
+cluster holds one cell of the most used master of each kind in the block's
+own netlist, two of the inverters, buffers, NAND2 and NOR2, and a tie-low
+cell that drives all of the cluster's inputs. The outputs are left unloaded.
+AO22x1 with a spare inverter serves as a two-input multiplexer, since the
+library has no multiplexer cell. There are no spare flip-flops (DR-23).
+
+============ ===== ===============================================================
+Kind         Count Master
+============ ===== ===============================================================
+Inverter     2     INVx1_ASAP7_75t_R
+Buffer       2     BUFx2_ASAP7_75t_R
+NAND2        2     NAND2x1_ASAP7_75t_R
+NOR2         2     NOR2x1_ASAP7_75t_R
+AOI          1     AOI21x1_ASAP7_75t_R
+OAI          1     OAI22x1_ASAP7_75t_R
+XOR          1     XOR2x2_ASAP7_75t_R
+Multiplexer  1     AO22x1_ASAP7_75t_R
+Tie-low      1     TIELOx1_ASAP7_75t_L
+============ ===== ===============================================================
+
+The ten clusters, 130 cells in all, are placed at the centre of the logic of
+each bank, of the ring and of the register block, and legalized into free
+sites there. The channels between the lanes and the keep-out have no free
+sites, so no spare lands in them.
+
+=========== ================== ==================
+Cluster     x (µm)             y (µm)
+=========== ================== ==================
+bank_0      29.3 to 32.1       142.0 to 143.4
+bank_1      114.2 to 116.5     139.9 to 140.9
+bank_2      200.1 to 201.6     142.0 to 143.1
+bank_3      283.0 to 285.2     142.6 to 144.2
+bank_4      366.0 to 368.4     140.4 to 143.1
+bank_5      451.5 to 452.8     140.7 to 143.6
+bank_6      537.0 to 538.3     140.4 to 143.6
+bank_7      586.1 to 587.1     142.8 to 143.6
+ring        302.0 to 303.6     138.2 to 140.1
+registers   329.2 to 330.3     123.1 to 123.9
+=========== ================== ==================
+
 Throughput figure
 -----------------
 

@@ -90,3 +90,26 @@ Not in the release
 The release does not close the items that the README lists as open: one gcell edge over its adjusted capacity
 at global route on each level, the lane's clock slew margin (57.7 ps against 60) and the top's drop margin
 (1.93% against 2.0%), the surviving mutants, and the block's own views, which no level above has read.
+
+make signoff at the default settings
+------------------------------------
+
+A later fresh clone of commit b90801c, whose flow and RTL are release 1.0's, with the locked limits beside it,
+ran plain ``make signoff`` at the defaults of that commit (4 sign-off jobs, 8 layout threads). It printed
+SIGNOFF PASS ed_lane (28 passed, the lock among them) and SIGNOFF PASS girona_ed (30 passed), and every figure
+matched the README: setup +30.6 and +80.1 ps, hold +10.6 and +11.4 ps, die areas 7,631.1 and 141,104.5 um2,
+drop 0.45% and 1.93%, power 10.28 and 265.4 mW. make then failed in the block's scan flush, so that run ended
+with an error after 130 minutes, against 66 minutes at 10 sign-off jobs.
+
+The simulator's build had compiled a generated file while it was still being written
+(``Ved_lane___024root__10.cpp`` cut off at line 2500, "expected unqualified-id at end of input") in the
+hierarchical build at 4 jobs. The file was whole afterwards, and a second ``make scan-flush`` in the same folder
+passed all 30 chains. The cause lay in the generated makefile of a hierarchical build. Its rule that verilates
+the lane names two outputs without grouping them, so a parallel make ran the lane's verilation twice into one
+folder, and the top's own verilation started a second compile of the lane beside the outer one. Under load,
+one such build read a header of the lane cut off at line 22,920 of 24,861 and failed the same way. Since commit
+f4ab9b0 the scan flush verilates once and then compiles with a single make; five builds in fresh folders, one of
+them with four busy loops on its cores, passed all 30 chains each, in 111 to 137 s against 93 to 112 s before.
+The check still fails when its build does not run.
+
+From commit 3fbea8c on, ``SIGNOFF_CORES`` defaults to the machine's cores, at most 10, rather than 4.

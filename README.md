@@ -10,20 +10,19 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-**Release 1.0 is commit afb9a1d**, and both levels are **signed off** on it. A fresh clone of that commit ran
-`make signoff` in 66 minutes with exit 0: synthesis and layout R11 (the flow of commit 0029d6d) of both levels,
-SIGNOFF PASS ed_lane and SIGNOFF PASS girona_ed (the block reading the lane's pass on the same GDS and RTL), with
-an empty pending list, both die-area goals met and the record check holding every figure within 2% of
-[runs/signoff.csv](runs/signoff.csv), then every one of the project's own checks. `make handoff` then gathered
-all 40 hand-off views, and `signoff run --release` printed SIGNOFF PASS on both levels
-([runs/release.rst](runs/release.rst)). In that clone the sign-off's lock check had no locked limits to compare
-(N/A); in the working repository it passed on both levels. The RTL is frozen at commit 1fc70e9, with one change
-since, GLOBAL_COMMAND of release 1.1 at commit f03621e ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures
-come from run R11 and the release run, recorded in [runs/outline.rst](runs/outline.rst) and
-[runs/release.rst](runs/release.rst), unless a row names another run; [runs/index.rst](runs/index.rst) has the
-table of all runs. Commits after afb9a1d change only documents and records, except release 1.1's specification,
-RTL, testbench and check of GLOBAL_COMMAND. The layout's functional ECO for it is not done, so the layout and the
-figures below are release 1.0's.
+**Release 1.0 is commit afb9a1d**, signed off on both levels from a clean checkout
+([runs/release.rst](runs/release.rst)). **Release 1.1 is in sign-off.** It adds the GLOBAL_COMMAND register
+(snapshot and counter clear of every masked lane on one core cycle, see doc/interface.rst) to the block's
+register block, by a functional patch on release 1.0's routed block (layout R12, [runs/eco.rst](runs/eco.rst)):
+the lane, its netlist, GDS and views stay release 1.0's byte for byte, and make rebuilds release 1.0's block and
+shows it equal to the release (`make release-1.0-check`). In the working repository, on the flow of commit
+2012adf, the block's whole sign-off of R12 passed every check, [frozen] against release 1.0's database and
+equivalence with the resynthesized RTL among them, but the level check, which needed the lane's sign-off
+again because the lane's bench compiles the changed register block; the bench of both levels passes on the
+merged testbench. The clean-checkout run of release 1.1 is not yet recorded. The RTL is frozen at commit
+1fc70e9 with one change since, GLOBAL_COMMAND at commit f03621e ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Release 1.0's figures come from run R11 and its release run, release 1.1's from run R12 in the working
+repository, unless a row names another run; [runs/index.rst](runs/index.rst) has the table of all runs.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
