@@ -205,10 +205,11 @@ insertion from its budget and fails.
 The constraints name one reference register per clock, the one nearest the
 mean arrival of that clock at the top's registers, and take its insertion
 midway between the early and the late arrival. The table gives that insertion
-on layout R11, with the least, mean and greatest insertion over the port
+on layout R12 (release 1.1), with the least, mean and greatest insertion over the port
 registers, which are the registers directly behind the input ports and
 directly ahead of the output ports. The reference registers are
-``u_stream.stream_data[62]$_DFFE_PP_`` for core_clk and
+``u_ring.last_lane[2]$_SDFFE_PP0P_`` for core_clk (``u_stream.stream_data[62]$_DFFE_PP_``
+on release 1.0's layout R11, where the figures differ by less than 3 ps) and
 ``u_bridge.request_address[11]$_DFFE_PP_`` for hclk. The figures are
 reported by ``scripts/port_insertion.tcl`` (``make port-insertion``), with one
 corner loaded in each session.
@@ -218,19 +219,19 @@ Corner Clock    Port      Reference Min     Mean    Max
                 registers register  (ps)    (ps)    (ps)
                           (ps)
 ====== ======== ========= ========= ======= ======= =======
-SS     core_clk 130       443.7     425.2   441.5   443.7
-SS     hclk     79        110.6     109.3   110.6   111.5
-TT     core_clk 130       332.2     318.7   330.2   332.2
+SS     core_clk 130       441.3     425.2   441.6   443.8
+SS     hclk     79        110.7     109.3   110.6   111.5
+TT     core_clk 130       330.8     318.8   330.2   332.3
 TT     hclk     79        81.8      81.0    81.8    82.6
-FF     core_clk 130       270.5     259.6   268.6   270.5
+FF     core_clk 130       270.6     259.7   268.7   270.6
 FF     hclk     79        65.6      64.9    65.7    66.4
 ====== ======== ========= ========= ======= ======= =======
 
 The corner SDC files carry these insertions. Because one figure serves both
 the early and the late paths, a port's slack against them differs from its
 slack against the resolved constraints by up to half the reference register's
-spread between early and late arrival. That is 30.8 ps for core_clk and 9.9 ps
-for hclk at SS, 22.6 ps and 6.9 ps at TT, and 18.0 ps and 5.4 ps at FF. Inputs
+spread between early and late arrival. That is 30.7 ps for core_clk and 9.9 ps
+for hclk at SS, 22.4 ps and 6.9 ps at TT, and 18.0 ps and 5.4 ps at FF. Inputs
 gain that half spread. Outputs gain it less the clock reconvergence credit
 that the resolved form takes on the common clock path, which can make them
 lose up to the same amount. The script times both forms through twelve
@@ -288,7 +289,7 @@ grid on M8 and M9 down to M7 straps over the lanes, which meet the lanes' M6
 supply pins. The static drop on each rail is held within 3% of the supply,
 split as 1.0% in the lane and 2.0% in the top, because the drops of the two
 levels add and the top alone feeds the memories. At TT, 0.70 V, that is 7 mV
-in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%. The 3% counts from
+in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%, and run R12 (release 1.1) reads the same. The 3% counts from
 the block's supply pins, so the chip grid's own drop to those pins comes on
 top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
 alike, is counted with 2 mW on top of its Liberty power. The block is expected near 0.2 W, and the
