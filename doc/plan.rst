@@ -127,14 +127,17 @@ but no tap cells, fillers or decaps. Each routed lane also holds 1,124 tap
 cells (end caps included) and 26,625 fillers and decaps, and the top holds
 10,625 tap cells and 198,584 fillers and decaps.
 
-============================================== ========== ========= ===================
-Figure                                         Estimate   Synthesis Routed (layout R11)
-============================================== ========== ========= ===================
-Lane cells                                     37,000     29,571    32,712
-Top's own cells                                27,000     29,904    39,259
-Block cells, eight lanes and the top's own     323,000    266,472   300,955
-SRAM macros                                    20         20        20
-============================================== ========== ========= ===================
+============================================== ========== ========= =================== ===================
+Figure                                         Estimate   Synthesis Routed (layout R11)   Release 1.1 (R12)
+============================================== ========== ========= =================== ===================
+Lane cells                                     37,000     29,571    32,712              32,712
+Top's own cells                                27,000     29,904    39,259              39,574
+Block cells, eight lanes and the top's own     323,000    266,472   300,955             301,270
+SRAM macros                                    20         20        20                  20
+============================================== ========== ========= =================== ===================
+
+Release 1.1's synthesis of the top has 30,177 cells. Its layout R12 is R11 with 333 cells added by the
+functional patch (30 cells of the new cones, 173 repair cells and 130 spare cells) and 18 removed.
 
 At the RTL freeze the outline follows from the frozen lane's placed
 area instead of the allowance: 66% is the utilization after placement, with
