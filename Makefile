@@ -159,7 +159,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 place: ed_lane-place release-1.0-place
 
 # both levels to GDS, the lane's views from its routed layout first
-layout: ed_lane-final ed_lane-abstract girona_ed-final
+layout: ed_lane-final ed_lane-abstract release-1.0-final girona_ed-final
 
 # constraints and taps on each level's placed layout, or on its netlist before there is one
 early:
