@@ -65,6 +65,26 @@ Flat timing                    func and shift mode at SS and FF
 Equivalence                    both levels equivalent to the RTL
 ============================== ================================================================================
 
+Release runs and hand-off
+-------------------------
+
+``signoff run --release`` followed on both levels, at 10 jobs each, in the same clone; the block's run read the
+lane's release run for its level check::
+
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS ed_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS girona_ed: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lane's release run took 16 minutes 50 seconds and the block's 45 minutes 16 seconds. ``make handoff`` then
+wrote the block's views and per-corner constraints of R12 and gathered all 40 hand-off views in 43 seconds.
+
 Figures
 -------
 

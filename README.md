@@ -10,19 +10,23 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-**Release 1.0 is commit afb9a1d**, signed off on both levels from a clean checkout
-([runs/release.rst](runs/release.rst)). **Release 1.1 is in sign-off.** It adds the GLOBAL_COMMAND register
-(snapshot and counter clear of every masked lane on one core cycle, see doc/interface.rst) to the block's
-register block, by a functional patch on release 1.0's routed block (layout R12, [runs/eco.rst](runs/eco.rst)):
-the lane, its netlist, GDS and views stay release 1.0's byte for byte, and make rebuilds release 1.0's block and
-shows it equal to the release (`make release-1.0-check`). In the working repository, on the flow of commit
-2012adf, the block's whole sign-off of R12 passed every check, [frozen] against release 1.0's database and
-equivalence with the resynthesized RTL among them, but the level check, which needed the lane's sign-off
-again because the lane's bench compiles the changed register block; the bench of both levels passes on the
-merged testbench. The clean-checkout run of release 1.1 is not yet recorded. The RTL is frozen at commit
-1fc70e9 with one change since, GLOBAL_COMMAND at commit f03621e ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Release 1.0's figures come from run R11 and its release run, release 1.1's from run R12 in the working
-repository, unless a row names another run; [runs/index.rst](runs/index.rst) has the table of all runs.
+**Release 1.1 is commit c3ee093**, and both levels are **signed off** on it. It adds the GLOBAL_COMMAND
+register (snapshot and counter clear of every masked lane on one core cycle, see doc/interface.rst) by a
+functional patch on release 1.0's routed block (layout R12, [runs/eco.rst](runs/eco.rst)): the lane, its
+netlist, GDS and views are release 1.0's byte for byte, and make rebuilds release 1.0's block and shows it equal
+to the release (`make release-1.0-check`). A fresh clone of c3ee093, with the locked limits beside it, ran plain
+`make signoff` in 1 hour 17 minutes with exit 0: SIGNOFF PASS ed_lane (28 passed) and SIGNOFF PASS girona_ed (31
+passed, the lock, [frozen] against release 1.0's database and equivalence with the resynthesized RTL among them),
+both die-area goals met and the record check within 2% of [runs/signoff.csv](runs/signoff.csv), then every one
+of the project's own checks. `signoff run --release` then printed SIGNOFF PASS on both levels, and `make handoff`
+gathered the hand-off views ([runs/release-1.1.rst](runs/release-1.1.rst)). A first clean checkout, of commit
+0fa8035, failed the block's [frozen] check because `make layout` did not yet build release 1.0's finished block,
+its start; c3ee093 mends that. **Release 1.0 is commit afb9a1d** ([runs/release.rst](runs/release.rst)). The RTL
+is frozen at commit 1fc70e9 with one change since, GLOBAL_COMMAND at commit f03621e
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Release 1.0's figures come from run R11 and its release run,
+release 1.1's from run R12 and the clean checkout of c3ee093, unless a row names another run;
+[runs/index.rst](runs/index.rst) has the table of all runs. Commits after c3ee093 change only documents and
+records.
 
 | Target (specification) | Release 1.0 (R11) | Release 1.1 (R12) | Source |
 |---|---|---|---|
@@ -46,9 +50,9 @@ repository, unless a row names another run; [runs/index.rst](runs/index.rst) has
 | Event to bank write at most 6 core cycles, and hits on one bin at any spacing counted exactly | 5 cycles for each of the 1,657 bin events written in the workload, errors and clear runs; no wrong count in 3,314 macro writes, with hits on one bin at spacings 1 to 5 in both tables | unchanged (1,657 events, 5 cycles) | event latency check, RTL |
 | Throughput at least 48 symbols a lane per core cycle | 48.000 (`FIGURE lane_symbols_per_cycle`) | 48.000 | bench run +test=throughput |
 | Lane cells (estimate 37,000) at NUM_HYPOTHESES = 8 | 29,571 synthesized, 32,712 placed | unchanged | sign-off size |
-| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | top 98.6% and 98.1%; lane RELEASE_RUN | sign-off coverage |
-| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | lane 27 and 20, top RELEASE_RUN; every survivor has a test or a proof (runs/mutants.rst) | sign-off mutants, make mutant-proofs |
-| Power (no target) | lane 10.28 mW, block 265.4 mW in the workload run | block RELEASE_RUN | sign-off power |
+| Coverage 90% of lines and branches | lane 97.6% and 96.7%, top 98.6% and 98.1% | lane 97.6% and 96.7%, top 98.6% and 98.1% | sign-off coverage |
+| Mutants 26 of 30, 14 of 20 in control logic | lane 27 and 18, top 30 and 19 | lane 27 and 20, top 30 and 19; every survivor has a test or a proof (runs/mutants.rst) | sign-off mutants, make mutant-proofs |
+| Power (no target) | lane 10.28 mW, block 265.4 mW in the workload run | lane 10.37 mW, block 266.1 mW (the workload now writes GLOBAL_COMMAND) | sign-off power |
 
 What is closed: the specification (doc/), the RTL, the reference model and testbench (all runs pass), the
 constraints of both modes, and the flow by make through clock trees, routing, a routed ECO stage, fill, GDS and
@@ -63,11 +67,10 @@ slack on both releases, floorplan and scan targets of both levels, the SLVT shar
 simulation, the event-to-write latency and exact counting of the histogram banks on the RTL, GLOBAL_COMMAND in
 the bench against release 1.0's register block, the mutant proofs, the scan shift through every chain of both
 levels, the skew script, flat timing across the hierarchy in both modes at SS and FF, and equivalence of both
-levels' last netlists to the RTL. Each is seen to fail on a bad case. On R12 in the working repository all of
+levels' last netlists to the RTL. Each is seen to fail on a bad case. On the clean checkout of c3ee093 all of
 them pass.
 
 What is open:
-- Release 1.1's clean-checkout `make signoff` and release runs are not yet recorded.
 - Global routing leaves one gcell edge over its adjusted capacity: the lane's at its first route, and the
   block's after repair's incremental route, in the channel above lane 6 (its first route has none). The router
   reports free tracks on each, and the detailed router closes them with no violation. R10 had none on either
@@ -119,8 +122,9 @@ of stage `5_4_functional_eco`, and the lane is common to both. A checkout of com
 alone, as it was released.
 
 `make signoff` runs the sign-off with `SIGNOFF_CORES` jobs, by default the machine's cores up to 10, and the
-layout with `THREADS` threads (8). At 4 jobs, release 1.0's default, it took 130 minutes on a clean checkout of
-release 1.0 and at 10 jobs 66 minutes (runs/release.rst). Nearly all of the time goes to the block's whole
+layout with `THREADS` threads (8). At these defaults it took 1 hour 17 minutes on a clean checkout of release 1.1
+on this machine (15 cores, 47 GB), its last 19 minutes beside another sign-off run (runs/release-1.1.rst). At 4
+jobs, release 1.0's default, release 1.0 took 130 minutes, and at 10 jobs 66 minutes (runs/release.rst). Nearly all of the time goes to the block's whole
 sign-off, about 48 minutes at 10 jobs, most of it the mutant check and the design-rule deck. It runs faster with
 more jobs where memory allows, and in a build folder that already holds the layout, since make redoes a stage
 only when the content of its inputs changes.
