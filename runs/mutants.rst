@@ -184,7 +184,7 @@ drives only unit 6, and unit 6's outputs go only to the search, so the search's 
 of the lane sees of the mutant. The miter compares every one of them except unit 6's own decode enable. The
 other seven units' outputs, the tracker's loss flag, the configuration, the words and the previous level are
 free inputs shared by both sides, which covers any behaviour of the rest of the lane. Registers start at any
-value, each side its own, and outputs are compared from the third core edge on. Two assumptions are made:
+value, each side its own, and outputs are compared once two core edges have passed. Two assumptions are made:
 
 * ``scan_en`` is 0. The *Interface specification*, section Test mode, has the chains shift while it is 1,
   and the RTL has no chains.

@@ -102,7 +102,7 @@ module search_miter
   assign design_out[31:24] = design_enable & 8'hBF;
   assign mutant_out[31:24] = mutant_enable & 8'hBF;
 
-  // Outputs are compared from the third core edge on. Registers start at any value, each side its own, and
+  // Outputs are compared once two core edges have passed. Registers start at any value, each side its own, and
   // SPEC_RULES holds the reset over the first two edges.
   logic [1:0] core_edges = 2'd0;
   logic       checking;
