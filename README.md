@@ -25,8 +25,8 @@ its start; c3ee093 mends that. **Release 1.0 is commit afb9a1d** ([runs/release.
 is frozen at commit 1fc70e9 with one change since, GLOBAL_COMMAND at commit f03621e
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Release 1.0's figures come from run R11 and its release run,
 release 1.1's from run R12 and the clean checkout of c3ee093, unless a row names another run;
-[runs/index.rst](runs/index.rst) has the table of all runs. Commits after c3ee093 change only documents and
-records.
+[runs/index.rst](runs/index.rst) has the table of all runs. Commits after c3ee093 change only documents, records
+and one comment of a proof's miter.
 
 | Target (specification) | Release 1.0 (R11) | Release 1.1 (R12) | Source |
 |---|---|---|---|
