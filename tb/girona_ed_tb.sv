@@ -2900,14 +2900,21 @@ module girona_ed_tb;
       bit [31:0] old_value = 32'h40 + trial;
       bit [31:0] written = 32'h400 + trial;
       bit [31:0] snapshot_before = 0;
+      bit [31:0] global_before [2];
       string what = $sformatf("%s asserted in cycle %0d of a %s", which == 0 ? "core_rst_n" : "hresetn", cycle,
-                              kind == 0 ? "register write" : kind == 1 ? "snapshot command" : "read");
+                              kind == 0 ? "register write" : kind == 1 ? "snapshot command" :
+                              kind == 2 ? "read" : "GLOBAL_COMMAND snapshot of lanes 0 and 1");
       if (which == 1) begin
         reg_write(target, old_value);
         if (kind == 1) begin
           lane_command(0, 4'b0001, 0);
           reg_read(lane_address(0, OFFSET_BIT_COUNT), snapshot_before);
         end
+        if (kind == 3)
+          for (int lane = 0; lane < 2; lane++) begin
+            lane_command(lane, 4'b0001, 0);
+            reg_read(lane_address(lane, OFFSET_BIT_COUNT), global_before[lane]);
+          end
       end
       fork
         begin
@@ -2915,8 +2922,10 @@ module girona_ed_tb;
             ahb_transfer(1, target, written, 3'd2, result);
           else if (kind == 1)
             ahb_transfer(1, lane_address(0, OFFSET_COMMAND), 32'h1, 3'd2, result);
-          else
+          else if (kind == 2)
             ahb_transfer(0, ADDRESS_TIME, 0, 3'd2, result);
+          else
+            ahb_transfer(1, ADDRESS_GLOBAL_COMMAND, 32'h103, 3'd2, result);
         end
         begin
           @(ahb_address_phase);
@@ -2952,6 +2961,23 @@ module girona_ed_tb;
           check(first != snapshot_before, {what, ": OKAY but no snapshot taken"});
         wait_hclk(30);
         reg_expect(lane_address(0, OFFSET_BIT_COUNT), first, {what, ": snapshot taken again later"});
+      end
+
+      // both masked lanes take the snapshot or neither does
+      if (kind == 3 && which == 1) begin
+        bit [31:0] first [2];
+        bit taken [2];
+        for (int lane = 0; lane < 2; lane++) begin
+          reg_read(lane_address(lane, OFFSET_BIT_COUNT), first[lane]);
+          taken[lane] = first[lane] != global_before[lane];
+        end
+        check(taken[0] == taken[1], $sformatf("%s: snapshot taken by lane %0d alone", what, taken[0] ? 0 : 1));
+        if (result.status == AHB_OKAY)
+          check(taken[0] && taken[1], {what, ": OKAY but no snapshot taken"});
+        wait_hclk(30);
+        for (int lane = 0; lane < 2; lane++)
+          reg_expect(lane_address(lane, OFFSET_BIT_COUNT), first[lane],
+                     $sformatf("%s: lane %0d snapshot taken again later", what, lane));
       end
     endtask
 
@@ -3090,14 +3116,16 @@ module girona_ed_tb;
       note($sformatf("a register write takes %0d hclk cycles", transfer_cycles));
       reg_write(ADDRESS_CONTROL, 32'h1);
       start_lane(0, 1, 6, 2'd0, 4);
-      start_lanes(8'b0000_0001);
+      start_lane(1, 1, 5, 2'd1, 4);
+      start_lanes(8'b0000_0011);
       wait_word(0, lock_word(0) + 10);
+      wait_word(1, lock_word(1) + 10);
       begin
         int trial = 0;
-        for (int kind = 0; kind < 3; kind++)
+        for (int kind = 0; kind < 4; kind++)
           for (int cycle = kind == 2; cycle <= transfer_cycles + 1; cycle += kind == 0 ? 1 : 2)
             reset_trial(1, kind, cycle, trial++);
-        stop_lanes(8'b0000_0001, 0);
+        stop_lanes(8'b0000_0011, 0);
         for (int cycle = 0; cycle <= transfer_cycles + 1; cycle++)
           reset_trial(0, 0, cycle, trial++);
       end
