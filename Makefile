@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -162,13 +162,13 @@ place: ed_lane-place release-1.0-place
 layout: ed_lane-final ed_lane-abstract release-1.0-final girona_ed-final
 
 # constraints and taps on each level's placed layout, or on its netlist before there is one
+early_run = database=$(BUILD)/$(1)/3_3_place.def; \
+	  [ -f $$database ] || database=$(BUILD)/$(1)/1_synth.v; \
+	  echo "$(1): early checks on $$database"; \
+	  $(SIGNOFF) run signoff/$(1).toml --early $$database -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$(1)-early
+
 early:
-	@status=0; for level in $(LEVELS); do \
-	  database=$(BUILD)/$$level/3_3_place.def; \
-	  [ -f $$database ] || database=$(BUILD)/$$level/1_synth.v; \
-	  echo "$$level: early checks on $$database"; \
-	  $(SIGNOFF) run signoff/$$level.toml --early $$database -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$$level-early || status=1; \
-	done; exit $$status
+	@status=0; $(foreach level,$(LEVELS),{ $(call early_run,$(level)); } || status=1;) exit $$status
 
 # design file, bench, coverage and mutants on the RTL
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -193,11 +193,10 @@ signoff: layout
 # each failing unless the pending list names it
 flow_checks = placement,macros,grid,routing,constrained,sdc,slack,frozen
 
+flow_checks_run = $(SIGNOFF) run signoff/$(1).toml --only $(flow_checks) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$(1)-flow
+
 flow-checks: layout
-	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(flow_checks) -j $(SIGNOFF_CORES) \
-	    --out $(BUILD)/signoff-runs/$$level-flow || status=1; \
-	done; exit $$status
+	@status=0; $(foreach level,$(LEVELS),$(call flow_checks_run,$(level)) || status=1;) exit $$status
 
 # floorplan and scan targets on each level's routed layout, or on the stage that FLOORPLAN_STAGE names, and the
 # check's own bad case, which must fail; the lane's utilization counts every placed cell of that stage
@@ -468,15 +467,26 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	done
 	@python3 flow/picture_marks.py --def $(BUILD)/girona_ed/$(PICTURE_STAGE).def --image $(BUILD)/girona_ed/reports/girona_ed.png
 
-# the flow at full size through routing on both levels and the block's functional patch, the routed levels'
-# floorplan check, release 1.0's hashes, early sign-off, the routed levels' layout and timing gates, and
-# equivalence of the last netlists
-ci-flow: layout
-	@$(MAKE) --no-print-directory check-floorplan
-	@$(MAKE) --no-print-directory release-1.0-check
-	@$(MAKE) --no-print-directory early
-	@$(MAKE) --no-print-directory flow-checks
-	@$(MAKE) --no-print-directory equiv
+# the flow at full size through routing on both levels and the block's functional patch, early sign-off, the
+# routed levels' layout and timing gates, the floorplan check, release 1.0's hashes and equivalence of the last
+# netlists, in three branches: the lane's gates start once the lane is routed, beside the block's layout
+ci-flow:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow-lane ci-flow-block ci-flow-layout
+
+# Only ci-flow-layout runs make again after the layout, since the stamps of a stage must not be rewritten by two
+# makes at once.
+ci-flow-lane: ed_lane-final girona_ed-synth
+	@status=0; { $(call early_run,ed_lane); } || status=1; \
+	$(call flow_checks_run,ed_lane) || status=1; \
+	{ $(call early_run,girona_ed); } || status=1; exit $$status
+
+ci-flow-block: layout
+	@$(call flow_checks_run,girona_ed)
+
+ci-flow-layout: layout
+	@status=0; for check in check-floorplan release-1.0-check equiv; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
 
 # CI runs the two levels' benches and the flow side by side, each on its own share of the machine's cores, and
 # fails if any of the three fails
