@@ -56,11 +56,13 @@ taps over the core).
 .. _Mutant survivors: mutants.rst
 .. _Release 1.1 patch: eco.rst
 .. _Release 1.1: release-1.1.rst
+.. _CI of release 1.1: ci.rst
 
 The release run of commit afb9a1d, R11's flow rebuilt from a clean checkout, is recorded in `Release 1.0`_,
 and the answers to the survivors of its mutant check in `Mutant survivors`_. R12 is release 1.1's block, a
 functional patch on R11 before fill, with R11's lane; its overflow columns are R11's, since the patch routes only
-its own nets (`Release 1.1 patch`_). Release 1.1's runs from a clean checkout are recorded in `Release 1.1`_.
+its own nets (`Release 1.1 patch`_). Release 1.1's runs from a clean checkout are recorded in `Release 1.1`_,
+and its CI runs, one failed on a full disk, in `CI of release 1.1`_.
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
 run R11 and the routed block of run R12, with its patch cells circled red and its spares blue: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by

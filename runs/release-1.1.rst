@@ -108,3 +108,25 @@ Bench runs, lane / block                  36 to 72 s              45 to 50 s / 4
 The workload of release 1.1 writes GLOBAL_COMMAND, so its power differs from release 1.0's in activity, not in
 layout. The mutant survivors are answered in `Mutant survivors <mutants.rst>`_: lane mutants 5 and 8 and block
 mutant 90 by proofs, lane mutant 1 by a run outside the sign-off's bench.
+
+After the release
+-----------------
+
+Commit 8bf1199 added reset trials around a GLOBAL_COMMAND write to the bench's resets run, which both levels'
+benches run (`RTL freeze <rtl_freeze.rst>`_), and commits b91a9f8 and ea8a097 changed only CI
+(`CI of release 1.1 <ci.rst>`_). On commit ea8a097, ``make signoff`` in the working build folder, which already
+held the layouts of R12 so that make rebuilt none, ended with exit 0 after 45 minutes 14 seconds::
+
+  PASS  bench        16 of 16 items passed, 408 s
+  PASS  gatesim      22 of 22 items passed, 434 s
+  PASS  mutants      2 of 2 items passed, 528 s
+  SIGNOFF PASS ed_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  bench        25 of 25 items passed, 256 s
+  PASS  gatesim      24 of 24 items passed, 770 s
+  PASS  mutants      2 of 2 items passed, 1600 s
+  SIGNOFF PASS girona_ed: 31 passed; not applicable: antenna, rebuilt, faults
+
+Coverage and the mutant counts are as in the table above (lane 97.6% and 96.7%, 27 of 30 and 20 of 20; block
+98.6% and 98.1%, 30 of 30 and 19 of 20), with the same survivors. The bench's runs took 34.8 s on the lane and
+37.8 s on the block. Every one of the project's own checks passed again and rejected its bad case, ``make
+global-command`` now with the resets run as well.

@@ -109,3 +109,24 @@ Not checked here: the lane's design file does not run the global test, because t
 run asserts a reset while a GLOBAL_COMMAND write is under way; the specification's outcome there rests on the
 pulses leaving the same reset flip-flops as LANE_COMMAND's. Gate-level simulation, equivalence and the layout's
 ECO were not run on this change.
+
+Resets around a GLOBAL_COMMAND write
+------------------------------------
+
+After release 1.1 the bench's resets run gained the missing case (commit 8bf1199), with no change to the RTL.
+With lanes 0 and 1 locked and counting, it asserts hresetn in every second hclk cycle of a GLOBAL_COMMAND write
+of 0x103, as it already did for LANE_COMMAND writes. After each trial the two lanes' snapshots must both have
+changed or both be as before, an OKAY response must come with both, and neither may change in the next 30 hclk
+cycles. Both levels' benches run it, since the lane's bench also holds the block's RTL. ``make
+global-command`` runs it on the RTL and on a register block generated from the RTL that leaves lane 1 out of
+global snapshots, which must fail. The write takes 7 hclk cycles, so the trials fall in cycles 0, 2, 4, 6 and 8.
+On that register block the trials in cycles 0 and 2, where the reset ends the write before it reaches the core,
+pass, and the others fail::
+
+   global command resets: passed on the RTL, 2.4 s
+   global command resets: lane 1 left out of global snapshots rejected as expected, 2.4 s, 3 of 4 failures
+     name lane 0 alone, the first: hresetn asserted in cycle 4 of a GLOBAL_COMMAND snapshot of lanes 0 and 1:
+     snapshot taken by lane 0 alone
+
+A core reset during a GLOBAL_COMMAND write is not tried. The counters and snapshots are zero after any core
+reset, so no port can tell whether the write reached the lanes.

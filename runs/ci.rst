@@ -1,0 +1,62 @@
+CI of release 1.1
+=================
+
+The landing of commit cd8fc27 failed in CI after 816 s. The block's mutant check stopped on a full disk, and the
+block's finishing stage, which ran beside it, lost its outputs::
+
+  ERROR mutants      0 of 1 items passed, 810 s
+          error run: signoff itself failed (OSError(28, 'No space left on device'))
+  SIGNOFF FAIL girona_ed (not signed off): 4 passed; failed: mutants
+  make[1]: *** [build/girona_ed/6_final.odb] Deleting file 'build/girona_ed/6_final.spef'
+
+The machine's disk then held 3.6 GB free. Build folders of earlier trials and clean checkouts, outside any
+checkout that CI reads, held the rest. Nothing in the design, the flow or the benches was at fault. Those folders
+were removed, which left 90 GB free.
+
+Trial of the same commit
+------------------------
+
+A fresh clone of cd8fc27, run by ``.ci/run`` with an empty home folder, then passed with exit 0 in 46 minutes
+12 seconds, and its checkout grew to 5.2 GB at most. The benches of both levels ended 16 minutes in. The flow's
+layouts of both levels and both releases took 9 minutes, and its checks then ran one after another: the floorplan
+check, release 1.0's hashes and the early runs of both levels together about 3.5 minutes, the lane's gates 9.5
+minutes, the block's gates 24 minutes and equivalence 1.5 minutes. The block's gates are mostly the sign-off's
+constraint audit in the functional mode at SS, which ran for 21 minutes in one thread.
+
+Changes
+-------
+
+``.ci/run`` prints the free space of the checkout's disk and stops at once below 8 GB, so a full disk reads as
+such and not as a failing check (commit b91a9f8). Set to ask for 1,000 GB, it stopped a run as it must.
+
+``make ci-flow`` now runs three branches side by side (commit ea8a097). The lane's early run, its gates and the
+block's early run on its netlist start as soon as the lane is routed, beside the block's layout. The block's
+gates start once it is routed, and the floorplan check, release 1.0's hashes and equivalence run beside them.
+Only that last branch runs make again, so that no two makes rewrite a stage's stamp at once. The checks, and the
+conditions on which CI fails, are the same.
+
+Trial of commit ea8a097
+-----------------------
+
+A fresh clone of ea8a097, which also holds the bench's new reset trials (commit 8bf1199), passed with exit 0 in
+29 minutes 12 seconds, with 89 GB free at the start and at most 5.5 GB in its checkout::
+
+  free space in /var/cache/girona-ed/ci14: 89 GB
+  PASS  bench        25 of 25 items passed, 298 s
+  PASS  mutants      2 of 2 items passed, 842 s
+  PASS  frozen       7 of 7 items passed, 115 s
+  PASS  constrained  19 of 19 items passed, 1340 s
+  real	29m12.296s
+
+============================== ================== ==================
+Part                           cd8fc27            ea8a097
+============================== ================== ==================
+Whole run                      46 min 12 s        29 min 12 s
+Layouts, both levels           9 min              7 min
+Block's gates, from its start  24 min             22 min
+Benches, both levels           16 min             14 min
+Checkout at most               5.2 GB             5.5 GB
+============================== ================== ==================
+
+The run now sits just under its 30-minute aim, and the block's gates set its length. A busier machine will
+take it over.

@@ -25,8 +25,12 @@ its start; c3ee093 mends that. **Release 1.0 is commit afb9a1d** ([runs/release.
 is frozen at commit 1fc70e9 with one change since, GLOBAL_COMMAND at commit f03621e
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Release 1.0's figures come from run R11 and its release run,
 release 1.1's from run R12 and the clean checkout of c3ee093, unless a row names another run;
-[runs/index.rst](runs/index.rst) has the table of all runs. Commits after c3ee093 change only documents, records
-and one comment of a proof's miter.
+[runs/index.rst](runs/index.rst) has the table of all runs. Commits after c3ee093 add reset trials around a
+GLOBAL_COMMAND write to the bench ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), run CI's flow checks in three
+branches and stop CI at once on a full disk ([runs/ci.rst](runs/ci.rst)), and change documents, records and one
+comment of a proof's miter. The RTL, constraints and flow are release 1.1's. On commit ea8a097, `make signoff`
+in a build folder that held the layout printed SIGNOFF PASS ed_lane (28 passed) and SIGNOFF PASS girona_ed (31
+passed) with release 1.1's figures, and every one of the project's own checks passed.
 
 | Target (specification) | Release 1.0 (R11) | Release 1.1 (R12) | Source |
 |---|---|---|---|
@@ -65,10 +69,11 @@ those nets with the released wiring held, and places 130 spare cells in ten clus
 Release 1.1). The project's own checks run in `make signoff`: release 1.0's hashes, the changed registers'
 slack on both releases, floorplan and scan targets of both levels, the SLVT share, the four-state reset
 simulation, the event-to-write latency and exact counting of the histogram banks on the RTL, GLOBAL_COMMAND in
-the bench against release 1.0's register block, the mutant proofs, the scan shift through every chain of both
+the bench against release 1.0's register block and the reset trials around it against a register block that
+leaves lane 1 out, the mutant proofs, the scan shift through every chain of both
 levels, the skew script, flat timing across the hierarchy in both modes at SS and FF, and equivalence of both
-levels' last netlists to the RTL. Each is seen to fail on a bad case. On the clean checkout of c3ee093 all of
-them pass.
+levels' last netlists to the RTL. Each is seen to fail on a bad case. They all passed on the clean checkout
+of c3ee093, and again on commit ea8a097 with the reset trials.
 
 What is open:
 - Global routing leaves one gcell edge over its adjusted capacity: the lane's at its first route, and the
@@ -90,16 +95,17 @@ What is open:
   their slack at the AHB-Lite and stream ports differs from the resolved constraints' by up to 30.7 ps at SS
   (the port insertion check measures and bounds it); the resolved constraints are the reference.
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
-- CI took 47 minutes on this machine (trial of commit 59c79f8, release 1.0's flow), over its 30-minute aim;
-  release 1.1's CI also builds release 1.0's block and the patch.
+- CI meets its 30-minute aim by under a minute (29 minutes 12 seconds, trial of commit ea8a097), so a busier
+  machine will take it over. The block's routed constraint checks set its length (runs/ci.rst).
 - The bench's runs take 36 to 72 s together depending on the machine's load, over the 40 s after which the
   sign-off notes that gate simulation and mutants slow down.
 - Three mutants stand as survivors in the sign-off's count although each is answered (runs/mutants.rst): lane
   mutant 1 (bit 15 of the search's word count) is caught only by `+test=long_handover`, a run too long for the
   sign-off's bench, which runs by name; lane mutants 5 and 8 and the block draw's mutant 90 are proved equal to
   the design at their side's outputs by `make mutant-proofs` (mutant 5 under the functional mode and the
-  specification's reset rules). The check does not read those proofs. A reset during a GLOBAL_COMMAND write
-  is not exercised by the bench.
+  specification's reset rules). The check does not read those proofs.
+- The bench asserts hresetn in each second cycle of a GLOBAL_COMMAND write, but no core reset during one,
+  since counters and snapshots are zero after any core reset and no port can tell the outcomes apart.
 
 ## Use
 
@@ -111,7 +117,7 @@ What is open:
     make signoff             # layout, the whole sign-off of both levels, then the project's own checks
     make eco-timing          # setup at SS and hold at FF at the patched registers, on both releases
     make event-latency       # event-to-write latency and exact bin counts on the RTL, with its bad cases
-    make global-command      # GLOBAL_COMMAND runs on the RTL, and their failure on release 1.0's register block
+    make global-command      # GLOBAL_COMMAND and reset runs on the RTL, and their failure on bad register blocks
     make mutant-proofs       # the proofs that stand for surviving mutants, with their bad cases
     make pictures            # layout pictures of the routed levels, the block's patch cells and spares marked
     make ci                  # the test command
@@ -129,14 +135,15 @@ sign-off, about 48 minutes at 10 jobs, most of it the mutant check and the desig
 more jobs where memory allows, and in a build folder that already holds the layout, since make redoes a stage
 only when the content of its inputs changes.
 
-`make ci` is what `.ci/run` calls. It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
-on the lane (3 cores) and on the block (4 cores), and the flow at full size to GDS on both levels (8 threads),
-release 1.0's block and the patch included, followed by the floorplan check on the routed levels (which must
-also reject its bad case), release 1.0's hashes, `signoff run --early` on each level, the sign-off's placement,
-macro, grid, routing, constraint, slack and [frozen] checks on each routed level against `signoff/pending`, and
-the equivalence check; it fails if any of the three fails. A trial of `.ci/run` from a fresh clone of commit
-59c79f8 (R11's flow) with an empty HOME passed (exit 0) in 46 minutes 54 seconds, over the 30-minute aim for
-CI; release 1.1's CI has not been timed.
+`make ci` is what `.ci/run` calls, once it has found at least 8 GB free for the build. It runs, side by side,
+`signoff run --only lock,design,bench,coverage,mutants` on the lane (3 cores) and on the block (4 cores), and
+the flow at full size to GDS on both levels (8 threads), release 1.0's block and the patch included. As soon as
+the lane is routed, `signoff run --early` runs on each level and the sign-off's placement, macro, grid, routing,
+constraint, slack and [frozen] checks on the lane against `signoff/pending`. The same checks run on the block
+once it is routed, and beside them the floorplan check on the routed levels (which must also reject its bad
+case), release 1.0's hashes and the equivalence check. CI fails if any of these fails. A trial of `.ci/run`
+from a fresh clone of commit ea8a097 with an empty HOME passed (exit 0) in 29 minutes 12 seconds, within the
+30-minute aim for CI, and wrote at most 5.5 GB ([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
