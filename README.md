@@ -97,8 +97,12 @@ What is open:
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
 - CI meets its 30-minute aim by under a minute (29 minutes 12 seconds, trial of commit ea8a097), so a busier
   machine will take it over. The block's routed constraint checks set its length (runs/ci.rst).
-- The bench's runs take 36 to 72 s together depending on the machine's load, over the 40 s after which the
-  sign-off notes that gate simulation and mutants slow down.
+- The bench's runs take 35 to 72 s together depending on the machine's load (34.8 s on the lane and 37.8 s on
+  the block with the machine otherwise idle, commit ea8a097), often over the 40 s after which the sign-off notes
+  that gate simulation and mutants slow down.
+- The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
+  symbols. Where the bubbles fall depends on the bench's timing, and no port shows the fill, so the bench cannot
+  confirm that those fills were reached (runs/mutants.rst).
 - Three mutants stand as survivors in the sign-off's count although each is answered (runs/mutants.rst): lane
   mutant 1 (bit 15 of the search's word count) is caught only by `+test=long_handover`, a run too long for the
   sign-off's bench, which runs by name; lane mutants 5 and 8 and the block draw's mutant 90 are proved equal to
