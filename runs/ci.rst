@@ -58,5 +58,6 @@ Benches, both levels           16 min             14 min
 Checkout at most               5.2 GB             5.5 GB
 ============================== ================== ==================
 
+A last trial, of commit 2d44f47 (documents changed since ea8a097), passed with exit 0 in 26 minutes 35 seconds.
 The run now sits just under its 30-minute aim, and the block's gates set its length. A busier machine will
 take it over.

@@ -147,7 +147,8 @@ constraint, slack and [frozen] checks on the lane against `signoff/pending`. The
 once it is routed, and beside them the floorplan check on the routed levels (which must also reject its bad
 case), release 1.0's hashes and the equivalence check. CI fails if any of these fails. A trial of `.ci/run`
 from a fresh clone of commit ea8a097 with an empty HOME passed (exit 0) in 29 minutes 12 seconds, within the
-30-minute aim for CI, and wrote at most 5.5 GB ([runs/ci.rst](runs/ci.rst)).
+30-minute aim for CI, and wrote at most 5.5 GB; one of commit 2d44f47 passed in 26 minutes 35 seconds
+([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
