@@ -10,6 +10,7 @@ ir_drop_pct = 2.0               # the top's share of the 3% static-drop budget; 
 top_layer = "M7"
 
 [power]
+workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 2.0
 macro_mw.fakeram_256x64 = 2.0
 
@@ -76,3 +77,8 @@ min = 48
 [[goal]]
 figure = "die_area_um2"
 max = 141400
+
+# power of the workload run at TT, with each memory's clocks stopped in the cycles in which it is idle
+[[goal]]
+figure = "power_mw"
+max = 150

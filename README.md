@@ -143,7 +143,7 @@ only when the content of its inputs changes.
 `signoff run --only lock,design,bench,coverage,mutants` on the lane (3 cores) and on the block (4 cores), and
 the flow at full size to GDS on both levels (8 threads), release 1.0's block and the patch included. As soon as
 the lane is routed, `signoff run --early` runs on each level and the sign-off's placement, macro, grid, routing,
-constraint, slack and [frozen] checks on the lane against `signoff/pending`. The same checks run on the block
+constraint, slack and [frozen] checks on the lane against the pending list `tb/pending`. The same checks run on the block
 once it is routed, and beside them the floorplan check on the routed levels (which must also reject its bad
 case), release 1.0's hashes and the equivalence check. CI fails if any of these fails. A trial of `.ci/run`
 from a fresh clone of commit ea8a097 with an empty HOME passed (exit 0) in 29 minutes 12 seconds, within the
@@ -166,7 +166,7 @@ the machine's OpenROAD flow installation.
 | flow/ | layout scripts, one per stage, level settings and the levels' hand-built clock cells |
 | tools/ | make include, synthesis script, layout hooks and equivalence step for the team's tools |
 | scripts/ | the project's own checks |
-| designs/, signoff/ | sign-off design files, configurations, locked limits and the pending list |
+| designs/, signoff/ | sign-off design files, configurations and locked limits |
 | doc/ | plan, interface specification, integration notes, review table |
 | runs/ | run table, run records, sign-off record and pictures |
 | tests/ | the four-state, event latency and scan testbenches, and the checks' bad cases in tests/cases/ |
