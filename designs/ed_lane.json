@@ -32,6 +32,7 @@
       "rtl/ed_ahb_slave.sv",
       "rtl/ed_bank.sv",
       "rtl/ed_bridge.sv",
+      "rtl/ed_memory_clock_gate.sv",
       "rtl/ed_ram_256x64.sv",
       "rtl/ed_regfile_64x64.sv",
       "rtl/ed_regs.sv",

@@ -13,6 +13,7 @@
     "rtl/ed_gearbox.sv",
     "rtl/ed_hypothesis.sv",
     "rtl/ed_lane.sv",
+    "rtl/ed_memory_clock_gate.sv",
     "rtl/ed_ram_256x64.sv",
     "rtl/ed_regfile_64x64.sv",
     "rtl/ed_regs.sv",

@@ -1,5 +1,6 @@
 module ed_regfile_64x64 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -16,8 +17,8 @@ module ed_regfile_64x64 (
     .wmask_in  ({64{1'b1}}),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clk),
+    .rclk      (read_clk)
   );
 
 endmodule

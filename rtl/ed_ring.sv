@@ -88,6 +88,7 @@ module ed_ring (
 
   logic [RAMS-1:0]       ram_enable;
   logic [RAMS-1:0]       ram_write;
+  logic [RAMS-1:0]       ram_clk;
   logic [7:0]            ram_address [RAMS];
   logic [63:0]           ram_read_data [RAMS];
   logic [1:0]            landing_ram;
@@ -269,8 +270,16 @@ module ed_ring (
     end
   end
 
+  // each RAM's clock is gated by its chip enable
+  ed_memory_clock_gate u_ram_0_clock_gate (
+    .clk       (clk),
+    .enable    (ram_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk[0])
+  );
+
   ed_ram_256x64 u_ram_0 (
-    .clk          (clk),
+    .clk          (ram_clk[0]),
     .enable       (ram_enable[0]),
     .write_enable (ram_write[0]),
     .address      (ram_address[0]),
@@ -278,8 +287,15 @@ module ed_ring (
     .read_data    (ram_read_data[0])
   );
 
+  ed_memory_clock_gate u_ram_1_clock_gate (
+    .clk       (clk),
+    .enable    (ram_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk[1])
+  );
+
   ed_ram_256x64 u_ram_1 (
-    .clk          (clk),
+    .clk          (ram_clk[1]),
     .enable       (ram_enable[1]),
     .write_enable (ram_write[1]),
     .address      (ram_address[1]),
@@ -287,8 +303,15 @@ module ed_ring (
     .read_data    (ram_read_data[1])
   );
 
+  ed_memory_clock_gate u_ram_2_clock_gate (
+    .clk       (clk),
+    .enable    (ram_enable[2]),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk[2])
+  );
+
   ed_ram_256x64 u_ram_2 (
-    .clk          (clk),
+    .clk          (ram_clk[2]),
     .enable       (ram_enable[2]),
     .write_enable (ram_write[2]),
     .address      (ram_address[2]),
@@ -296,8 +319,15 @@ module ed_ring (
     .read_data    (ram_read_data[2])
   );
 
+  ed_memory_clock_gate u_ram_3_clock_gate (
+    .clk       (clk),
+    .enable    (ram_enable[3]),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk[3])
+  );
+
   ed_ram_256x64 u_ram_3 (
-    .clk          (clk),
+    .clk          (ram_clk[3]),
     .enable       (ram_enable[3]),
     .write_enable (ram_write[3]),
     .address      (ram_address[3]),

@@ -3,7 +3,7 @@
   "files": [
     "rtl/ed_prbs_pkg.sv",
     "rtl/ed_ahb_slave.sv",
-    "rtl/ed_bank.sv",
+    "rtl/release-1.1/ed_bank.sv",
     "rtl/ed_bridge.sv",
     "rtl/ed_capture.sv",
     "rtl/ed_checker.sv",
@@ -14,10 +14,10 @@
     "rtl/ed_hypothesis.sv",
     "rtl/ed_lane.sv",
     "rtl/ed_ram_256x64.sv",
-    "rtl/ed_regfile_64x64.sv",
+    "rtl/release-1.1/ed_regfile_64x64.sv",
     "rtl/release-1.0/ed_regs.sv",
     "rtl/ed_reset_sync.sv",
-    "rtl/ed_ring.sv",
+    "rtl/release-1.1/ed_ring.sv",
     "rtl/ed_search.sv",
     "rtl/ed_stream.sv",
     "rtl/ed_sync.sv",
