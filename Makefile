@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.0-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -56,7 +56,7 @@ endef
 # layout stages, each reading the file of the one before
 layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl constraints/$(call level_name,$(1))_func.sdc
 lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
-level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views))
+level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views) flow/spare_cells.tcl)
 layout_command = $(call level_root,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
 define layout
@@ -91,27 +91,31 @@ $(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_in
   $(if $(filter-out 5_3_eco,$(2)),FINISH_FROM=$(2) )$(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
 
-# release 1.1 of the block: a functional patch on release 1.0's routed and repaired block before fill, which make
-# rebuilds from release 1.0's register block; the lane is common to both releases
+# Earlier releases of the block, which make rebuilds under their own folders: release 1.0's block from its design
+# file, and release 1.1's as a functional patch on release 1.0's routed and repaired block before fill, from release
+# 1.1's register block. The block of this release is laid out anew from its own synthesis. The lane is common to
+# all three.
 RELEASE_1_0 := release-1.0/girona_ed
+RELEASE_1_1 := release-1.1/girona_ed
 ECO_REGISTERS := u_regs\.cmd_(snapshot|clear)\[[0-7]\].*
 
-$(BUILD)/release-1.0/ed_lane:
+$(BUILD)/release-1.0/ed_lane $(BUILD)/release-1.1/ed_lane:
 	@mkdir -p $(@D)
 	@ln -sfn ../ed_lane $@
 
 $(BUILD)/$(RELEASE_1_0)/1_synth.v: | $(BUILD)/release-1.0/ed_lane
+$(BUILD)/$(RELEASE_1_1)/1_synth.v: | $(BUILD)/release-1.1/ed_lane
 
-$(eval $(call stage,girona_ed,5_4_patch,flow/functional_eco.py $(BUILD)/girona_ed/1_synth.v $(BUILD)/$(RELEASE_1_0)/1_synth.v,\
-  $(BUILD)/girona_ed/5_4_patch.tcl,\
-  python3 flow/functional_eco.py --new $(BUILD)/girona_ed/1_synth.v --old $(BUILD)/$(RELEASE_1_0)/1_synth.v \
-    --registers "$(ECO_REGISTERS)" --out $(BUILD)/girona_ed/5_4_patch.tcl > $(BUILD)/girona_ed/logs/5_4_patch.log 2>&1,\
-  $(BUILD)/girona_ed/logs/5_4_patch.log))
+$(eval $(call stage,$(RELEASE_1_1),5_4_patch,flow/functional_eco.py $(BUILD)/$(RELEASE_1_1)/1_synth.v $(BUILD)/$(RELEASE_1_0)/1_synth.v,\
+  $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl,\
+  python3 flow/functional_eco.py --new $(BUILD)/$(RELEASE_1_1)/1_synth.v --old $(BUILD)/$(RELEASE_1_0)/1_synth.v \
+    --registers "$(ECO_REGISTERS)" --out $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl > $(BUILD)/$(RELEASE_1_1)/logs/5_4_patch.log 2>&1,\
+  $(BUILD)/$(RELEASE_1_1)/logs/5_4_patch.log))
 
-$(eval $(call stage,girona_ed,5_4_functional_eco,flow/functional_eco.tcl $(BUILD)/girona_ed/5_4_patch.tcl $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(call level_inputs,girona_ed),\
-  $(BUILD)/girona_ed/5_4_functional_eco.odb,\
-  cp $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(BUILD)/girona_ed/5_3_eco.odb && ECO_PATCH=$(BUILD)/girona_ed/5_4_patch.tcl $(call layout_command,girona_ed,functional_eco,5_4_functional_eco),\
-  $(BUILD)/girona_ed/logs/5_4_functional_eco.log))
+$(eval $(call stage,$(RELEASE_1_1),5_4_functional_eco,flow/functional_eco.tcl $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(call level_inputs,girona_ed),\
+  $(BUILD)/$(RELEASE_1_1)/5_4_functional_eco.odb,\
+  cp $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(BUILD)/$(RELEASE_1_1)/5_3_eco.odb && ECO_PATCH=$(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl $(call layout_command,$(RELEASE_1_1),functional_eco,5_4_functional_eco),\
+  $(BUILD)/$(RELEASE_1_1)/logs/5_4_functional_eco.log))
 
 # abstract, pin order and Liberty views of a level, one corner and one mode a session
 view_corners := SS TT FF
@@ -132,23 +136,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract,$(level))))
 
-$(foreach level,$(LEVELS) $(RELEASE_1_0),$(eval $(call synthesis,$(level))))
-$(foreach level,ed_lane $(RELEASE_1_0),$(eval $(call layout,$(level))))
-$(eval $(call finish,girona_ed,5_4_functional_eco))
+$(foreach level,$(LEVELS) $(RELEASE_1_0) $(RELEASE_1_1),$(eval $(call synthesis,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_1_0),$(eval $(call layout,$(level))))
+$(eval $(call finish,$(RELEASE_1_1),5_4_functional_eco))
 
 # stage targets by level
 stage_names := synth floorplan scan pdn gpl stitch place cts grt route eco final
 stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb \
   4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
-$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval \
-  .PHONY: ed_lane-$(word $(index),$(stage_names)) release-1.0-$(word $(index),$(stage_names)))$(eval \
-  ed_lane-$(word $(index),$(stage_names)): $(BUILD)/ed_lane/$(word $(index),$(stage_files)))$(eval \
-  release-1.0-$(word $(index),$(stage_names)): $(BUILD)/$(RELEASE_1_0)/$(word $(index),$(stage_files))))
+$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(foreach level,ed_lane girona_ed release-1.0,$(eval \
+  .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
+  $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(if $(filter release-%,$(level)),$(level)/girona_ed,$(level))/$(word $(index),$(stage_files)))))
 
-.PHONY: girona_ed-synth girona_ed-eco girona_ed-final
-girona_ed-synth: $(BUILD)/girona_ed/1_synth.v
-girona_ed-eco: $(BUILD)/girona_ed/5_4_functional_eco.odb
-girona_ed-final: $(BUILD)/girona_ed/6_final.odb
+.PHONY: release-1.1-synth release-1.1-eco release-1.1-final releases
+release-1.1-synth: $(BUILD)/$(RELEASE_1_1)/1_synth.v
+release-1.1-eco: $(BUILD)/$(RELEASE_1_1)/5_4_functional_eco.odb
+release-1.1-final: $(BUILD)/$(RELEASE_1_1)/6_final.odb
+
+# the blocks of releases 1.0 and 1.1
+releases: release-1.0-final release-1.1-final
 
 $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
   $(level)-abstract: $(call level_views,$(level))))
@@ -159,7 +165,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 place: ed_lane-place release-1.0-place
 
 # both levels to GDS, the lane's views from its routed layout first
-layout: ed_lane-final ed_lane-abstract release-1.0-final girona_ed-final
+layout: ed_lane-final ed_lane-abstract girona_ed-final
 
 # constraints and taps on each level's placed layout, or on its netlist before there is one
 early_run = database=$(BUILD)/$(1)/3_3_place.def; \
@@ -180,11 +186,11 @@ bench:
 
 # whole sign-off from the routed levels, lane first, into the default folders that the top's level check reads,
 # then the project's own checks
-signoff: layout
+signoff: layout releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in release-1.0-check eco-timing check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush skew flat-timing equiv; do \
+	for check in release-check eco-timing check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -195,7 +201,7 @@ flow_checks = placement,macros,grid,routing,constrained,sdc,slack,frozen
 
 flow_checks_run = $(SIGNOFF) run signoff/$(1).toml --only $(flow_checks) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$(1)-flow
 
-flow-checks: layout
+flow-checks: layout release-1.1-final
 	@status=0; $(foreach level,$(LEVELS),$(call flow_checks_run,$(level)) || status=1;) exit $$status
 
 # floorplan and scan targets on each level's routed layout, or on the stage that FLOORPLAN_STAGE names, and the
@@ -329,43 +335,56 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
 	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"
 
-# release 1.0's block as make rebuilds it, and the lane, which release 1.1 keeps, against release 1.0's hashes;
-# release 1.1's block must differ from release 1.0's, which is also the check's own bad case
-RELEASE_HASHES := runs/release-1.0.sha256
+# releases 1.0 and 1.1 as make rebuilds them, and the lane, which every release keeps, against their hashes; the
+# block of this release must differ from both, which is also the check's own bad case
+RELEASE_1_0_HASHES := runs/release-1.0.sha256
+RELEASE_1_1_HASHES := runs/release-1.1.sha256
 release_1_0_views = $(addprefix $(BUILD)/$(RELEASE_1_0)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef) \
   $(addprefix $(BUILD)/ed_lane/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef ed_lane.lef ed_lane_pins.txt) \
   $(call level_views,ed_lane)
+release_1_1_views = $(addprefix $(BUILD)/$(RELEASE_1_1)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef)
 
 release-1.0-hashes: $(release_1_0_views)
 	@{ echo "# sha256 of release 1.0's views, written by make release-1.0-hashes"; \
-	  sha256sum $(release_1_0_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_HASHES)
-	@echo "$(RELEASE_HASHES): $(words $(release_1_0_views)) files"
+	  sha256sum $(release_1_0_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_1_0_HASHES)
+	@echo "$(RELEASE_1_0_HASHES): $(words $(release_1_0_views)) files"
 
-release-1.0-check: $(release_1_0_views) $(BUILD)/girona_ed/6_final.gds
-	@grep -v '^#' $(RELEASE_HASHES) | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict --quiet \
-	  && echo "release 1.0's block and lane equal release 1.0"
-	@released=$$(grep '$(RELEASE_1_0)/6_final.gds' $(RELEASE_HASHES) | cut -d ' ' -f 1); \
-	if [ "$$(sha256sum < $(BUILD)/girona_ed/6_final.gds | cut -d ' ' -f 1)" = "$$released" ]; then \
-	  echo "release 1.1's block GDS equals release 1.0's"; exit 1; \
-	else \
-	  echo "release 1.1's block GDS differs from release 1.0's, as it must"; \
-	fi
+release-1.1-hashes: $(release_1_1_views)
+	@{ echo "# sha256 of release 1.1's block, written by make release-1.1-hashes"; \
+	  sha256sum $(release_1_1_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_1_1_HASHES)
+	@echo "$(RELEASE_1_1_HASHES): $(words $(release_1_1_views)) files"
+
+release-check: $(release_1_0_views) $(release_1_1_views) $(BUILD)/girona_ed/6_final.gds
+	@status=0; \
+	for release in 1.0 1.1; do \
+	  grep -v '^#' runs/release-$$release.sha256 | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict --quiet \
+	    && echo "release $$release's views equal release $$release" \
+	    || { echo "release $$release's views differ from release $$release"; status=1; }; \
+	  released=$$(grep 'release-'$$release'/girona_ed/6_final.gds' runs/release-$$release.sha256 | cut -d ' ' -f 1); \
+	  if [ -z "$$released" ]; then \
+	    echo "runs/release-$$release.sha256 holds no block GDS"; status=1; \
+	  elif [ "$$(sha256sum < $(BUILD)/girona_ed/6_final.gds | cut -d ' ' -f 1)" = "$$released" ]; then \
+	    echo "this release's block GDS equals release $$release's"; status=1; \
+	  else \
+	    echo "this release's block GDS differs from release $$release's, as it must"; \
+	  fi; \
+	done; exit $$status
 
 # setup at SS and hold at FF at the registers that the functional patch changed, on release 1.0's block and on
 # release 1.1's, and the check's bad case, a margin that no register meets, which must fail
 eco_timing = BUILD_ROOT=$(1) CORNER=$(2) LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/eco_timing.tcl
 
-eco-timing: $(BUILD)/girona_ed/6_final.odb $(BUILD)/$(RELEASE_1_0)/6_final.odb
+eco-timing: $(BUILD)/$(RELEASE_1_1)/6_final.odb $(BUILD)/$(RELEASE_1_0)/6_final.odb
 	@status=0; for release in release-1.0 release-1.1; do \
-	  root=$(BUILD)$$([ $$release = release-1.0 ] && echo /release-1.0); \
+	  root=$(BUILD)/$$release; \
 	  for corner in SS FF; do \
 	    log=$$root/girona_ed/logs/eco_timing_$$corner.log; \
 	    $(call eco_timing,$$root,$$corner) > $$log 2>&1 || status=1; \
 	    echo "$$release: $$(grep -E '^(setup|hold) at|^FAIL' $$log)"; \
 	  done; \
 	done; \
-	log=$(BUILD)/girona_ed/logs/eco_timing_bad_case.log; \
-	if MARGIN=1000 $(call eco_timing,$(BUILD),SS) > $$log 2>&1; then \
+	log=$(BUILD)/$(RELEASE_1_1)/logs/eco_timing_bad_case.log; \
+	if MARGIN=1000 $(call eco_timing,$(BUILD)/release-1.1,SS) > $$log 2>&1; then \
 	  echo "ECO timing passed its bad case"; status=1; \
 	elif grep -q "^FAIL: setup SS slack" $$log; then \
 	  echo "ECO timing rejected its bad case"; \
@@ -444,7 +463,7 @@ lane_stitch = $(BUILD)/ed_lane/reports/3_2_stitch.rpt
 scan-flush: $(call check_files,v)
 	@status=0; \
 	$(scan_flush) --stitch-report $(lane_stitch) --work $(BUILD)/ed_lane/scan_flush || status=1; \
-	$(scan_flush) --top $(BUILD)/girona_ed/$(CHECK_STAGE).v --stitch-report $(BUILD)/$(RELEASE_1_0)/reports/3_2_stitch.rpt \
+	$(scan_flush) --top $(BUILD)/girona_ed/$(CHECK_STAGE).v --stitch-report $(BUILD)/girona_ed/reports/3_2_stitch.rpt \
 	  --lane-stitch-report $(lane_stitch) --work $(BUILD)/girona_ed/scan_flush || status=1; \
 	$(scan_flush) --stitch-report $(lane_stitch) --faults tests/cases/scan_lane_faults.txt \
 	  --work $(BUILD)/ed_lane/scan_flush_bad_case > $(BUILD)/ed_lane/logs/scan_flush_bad_case.log 2>&1; \
@@ -480,11 +499,11 @@ ci-flow-lane: ed_lane-final girona_ed-synth
 	$(call flow_checks_run,ed_lane) || status=1; \
 	{ $(call early_run,girona_ed); } || status=1; exit $$status
 
-ci-flow-block: layout
+ci-flow-block: layout release-1.1-final
 	@$(call flow_checks_run,girona_ed)
 
-ci-flow-layout: layout
-	@status=0; for check in check-floorplan release-1.0-check equiv; do \
+ci-flow-layout: layout releases
+	@status=0; for check in check-floorplan release-check equiv; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
