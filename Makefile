@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -57,7 +57,11 @@ endef
 layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl constraints/$(call level_name,$(1))_func.sdc
 lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
 level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views) flow/spare_cells.tcl)
-layout_command = $(call level_root,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
+layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
+
+# The block of this release gets spare cells in its placement (release 1.1's came with its patch), and the tree
+# builder reads the memories' clock pins with an insertion delay, so that they are clocked ahead through their gates.
+level_options = $(if $(filter girona_ed,$(1)),SPARE_CELLS=1 MEMORY_CLOCK_LEAD=1 )
 
 define layout
 $(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(call level_name,$(1))_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
@@ -70,7 +74,7 @@ $(call stage,$(1),3_1_gpl,flow/global_place.tcl $(BUILD)/$(1)/2_3_pdn.odb $(call
   $(BUILD)/$(1)/3_1_gpl.odb,$(call layout_command,$(1),global_place,3_1_gpl),$(BUILD)/$(1)/logs/3_1_gpl.log)
 $(call stage,$(1),3_2_stitch,flow/scan_stitch.tcl $(BUILD)/$(1)/3_1_gpl.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_2_stitch.odb,$(call layout_command,$(1),scan_stitch,3_2_stitch),$(BUILD)/$(1)/logs/3_2_stitch.log)
-$(call stage,$(1),3_3_place,flow/place.tcl $(BUILD)/$(1)/3_2_stitch.odb $(call level_inputs,$(1)),\
+$(call stage,$(1),3_3_place,flow/place.tcl $(wildcard flow/$(call level_name,$(1))_place.tcl) $(BUILD)/$(1)/3_2_stitch.odb $(call level_inputs,$(1)),\
   $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def $(BUILD)/$(1)/3_3_place.v,\
   $(call layout_command,$(1),place,3_3_place),$(BUILD)/$(1)/logs/3_3_place.log)
 $(call stage,$(1),4_1_cts,flow/cts.tcl flow/$(call level_name,$(1))_clock.tcl $(BUILD)/$(1)/3_3_place.odb $(call level_inputs,$(1)),\
@@ -190,7 +194,7 @@ signoff: layout releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in release-check eco-timing check-floorplan check-vt xprop event-latency global-command mutant-proofs scan-flush skew flat-timing equiv; do \
+	for check in release-check eco-timing check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -231,7 +235,8 @@ equiv: $(call check_files,v)
 	  --bad-case status_locked || status=1; \
 	exit $$status
 
-# clock skew of the flat design at each corner, and the check's own bad case, which must fail on lane 3
+# clock skew of the flat design at each corner, with each memory clock pin's lead, and the check's own bad cases,
+# which must fail on lane 3 and on bank 3's transition table read clock
 skew: girona_ed-final
 	@status=0; for corner in SS FF TT; do \
 	  log=$(BUILD)/girona_ed/logs/clock_skew_$$corner.log; \
@@ -247,6 +252,15 @@ skew: girona_ed-final
 	  echo "clock skew rejected its bad case"; \
 	else \
 	  echo "clock skew failed its bad case for another cause"; tail -n 5 $$log; status=1; \
+	fi; \
+	log=$(BUILD)/girona_ed/logs/clock_skew_bad_memory_case.log; \
+	if CORNER=FF SDC_FILE=tests/cases/skew_late_memory_gate.sdc LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/clock_skew.tcl \
+	    > $$log 2>&1; then \
+	  echo "clock skew passed its bad memory case"; status=1; \
+	elif grep -q "^FAIL: u_bank_3.u_transition_ram.u_macro/rclk leads its launching registers by" $$log; then \
+	  echo "clock skew rejected its bad memory case"; \
+	else \
+	  echo "clock skew failed its bad memory case for another cause"; tail -n 5 $$log; status=1; \
 	fi; exit $$status
 
 # setup and hold of the flat design in both modes at both corners, and the check's own bad case, which must
@@ -416,6 +430,18 @@ event-latency:
 	$(event_latency) --test workload --swap tests/cases/latency_bank_extra_stages.sv --expect over-limit || status=1; \
 	$(event_latency) --test errors --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
 	$(event_latency) --test workload --swap tests/cases/latency_bank_no_last_forward.sv --expect wrong-count || status=1; \
+	exit $$status
+
+# clock edges against accesses at each of the 36 memory clock pins in the bench's workload on the RTL, with each
+# memory's activity, and the check's two bad cases, which must fail: gates whose enable comes a cycle late, and gates
+# left open
+memory_activity = python3 scripts/memory_activity.py --sim "$(SIM)" --out $(BUILD)/memory_activity
+
+memory-activity:
+	@status=0; \
+	$(memory_activity) || status=1; \
+	$(memory_activity) --swap tests/cases/memory_gate_late_enable.sv --expect late-enable | tail -n 1 || status=1; \
+	$(memory_activity) --swap tests/cases/memory_gate_open.sv --expect open-gate | tail -n 1 || status=1; \
 	exit $$status
 
 # sequential proofs that surviving mutants change no output of the lane's FIFO side or search side under the

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 
+# a level may give the tree builder views of its own, such as memories whose clock pins want an early clock
+if {[info procs tree_builder_views] ne ""} {
+  tree_builder_views
+}
 load_stage_corners 3_3_place
 set block [ord::get_db_block]
 

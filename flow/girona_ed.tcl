@@ -59,9 +59,54 @@ set trunk_widths {M6:M7 0.16}
 set trunk_spacing {M6:M7 0.072}
 # tree levels by which the memories' leaves move up, a lead of 17 to 45 ps over their banks' registers at FF
 set memory_clock_lead 2
+# memory clock gates: the gap between a gate and its memory's edge; the insertion delay, in ns, that the tree
+# builder reads at each memory clock pin, so that the pin gets its clock that much ahead of the registers, through
+# its gate (125 ps at the builder's corner gave leads of 49 to 71 ps at the fast corner with placement wires); and
+# the macro inputs that each clock pin captures
+set memory_gate_gap 0.5
+set memory_clock_insertion 0.125
+set memory_clock_inputs {
+  fakeregfile_64x64 {rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wen_in}}
+  fakeram_256x64 {clk {addr_in* we_in wd_in* ce_in}}
+}
 
 # repair margins
 set setup_margin 10
 set hold_margin 10
 set routed_setup_margin 20
 set routed_hold_margin 8
+
+# Run-time copies of the memories' views for the tree builder, with an insertion delay at each clock pin, where the
+# make step asks for them. Timing after the tree reads the kit's views again.
+proc tree_builder_views {} {
+  if {![info exists ::env(MEMORY_CLOCK_LEAD)] || $::env(MEMORY_CLOCK_LEAD) ne "1"} {
+    return
+  }
+  set folder $::results_dir/memory_views
+  file mkdir $folder
+  set views {}
+  foreach source [memory_libraries] {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    set value $::memory_clock_insertion
+    set group ""
+    foreach kind {max_clock_tree_path min_clock_tree_path} {
+      append group "        timing() \{\n            timing_type : $kind;\n            timing_sense : positive_unate;\n"
+      append group "            cell_rise(scalar) \{ values (\"$value\"); \}\n"
+      append group "            cell_fall(scalar) \{ values (\"$value\"); \}\n        \}\n"
+    }
+    set pattern {(pin\((?:rclk|wclk|clk)\)\s*\{\s*direction : input;\s*capacitance : [0-9.]+;\s*clock : true;\n)}
+    set count [regsub -all $pattern $text "\\1[string map {\\ \\\\ & \\&} $group]" text]
+    if {$count == 0} {
+      error "no clock pin found in $source"
+    }
+    set view $folder/[file tail $source]
+    set file [open $view w]
+    puts $file "/* Written by flow/girona_ed.tcl from $source, with an insertion delay at each clock pin for the tree builder */"
+    puts -nonewline $file $text
+    close $file
+    lappend views $view
+  }
+  set ::memory_libraries $views
+}

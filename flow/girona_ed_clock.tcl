@@ -199,12 +199,21 @@ proc is_memory_clock {iterm} {
 
 proc after_clock_tree {} {
   set leaves {}
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     foreach pin [$inst getITerms] {
       if {[$pin getNet] ne "NULL" && [is_memory_clock $pin]} {
-        lappend leaves [driver_of [$pin getNet]]
+        set driver [driver_of [$pin getNet]]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          lappend gates $driver $pin
+        } else {
+          lappend leaves $driver
+        }
       }
     }
+  }
+  if {[llength $gates] > 0} {
+    report_memory_leads $gates
   }
 
   set passed {}
@@ -237,6 +246,61 @@ proc after_clock_tree {} {
   }
 }
 
+# Where a clock gate drives a memory clock pin, the builder has already clocked the gate early: it reads the
+# memory views' insertion delay at the pin (tree_builder_views) and balances the pin, through its gate, that much
+# ahead of the registers. The tree step reports each pin's lead over the registers that launch its inputs.
+proc launch_clock_pins {pin} {
+  set inst [$pin getInst]
+  set master [[$inst getMaster] getName]
+  set clock [[$pin getMTerm] getName]
+  if {![dict exists $::memory_clock_inputs $master $clock]} {
+    error "no inputs listed for $master pin $clock"
+  }
+  set inputs {}
+  foreach pattern [dict get $::memory_clock_inputs $master $clock] {
+    foreach input [get_pins -quiet [$inst getName]/$pattern] {
+      lappend inputs $input
+    }
+  }
+  if {[llength $inputs] == 0} {
+    error "no inputs of [$inst getName] match [dict get $::memory_clock_inputs $master $clock]"
+  }
+  set launch {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $start is_register_clock]} {
+      lappend launch $start
+    }
+  }
+  return $launch
+}
+
+proc memory_lead {pin launch} {
+  set memory_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  set early [tcl::mathfunc::min {*}[lmap start $launch {get_property $start arrival_min_rise}]]
+  set late [tcl::mathfunc::min {*}[lmap start $launch {get_property $start arrival_max_rise}]]
+  list [expr {$early - [get_property $memory_pin arrival_min_rise]}] \
+    [expr {$late - [get_property $memory_pin arrival_max_rise]}]
+}
+
+proc report_memory_leads {gates} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set report [open $::reports_dir/4_1_memory_clock_gates.rpt w]
+  puts $report "Each memory clock pin's lead over the earliest register that launches one of its inputs, at the earliest"
+  puts $report "(fast) and the latest (slow) arrivals, with placement wires"
+  puts $report [format "%-48s %6s %6s %6s" "memory clock pin" launch fast slow]
+  foreach {gate pin} $gates {
+    set launch [launch_clock_pins $pin]
+    if {[llength $launch] == 0} {
+      error "no register launches an input of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    lassign [memory_lead $pin $launch] fast slow
+    puts $report [format "%-48s %6d %6.1f %6.1f" "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+      [llength $launch] $fast $slow]
+  }
+  close $report
+}
+
 # nets that the builder leaves as they are
 # The trunk's wide wires take the narrowest wide width in each layer's width table, which admits no double width.
 create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacing
@@ -246,7 +310,18 @@ foreach net $trunk_nets {
 foreach cell [concat $trunk_cells $receive_cells] {
   set_dont_touch [$cell getName]
 }
-set hand_built_clock_nets [lmap net [concat [list $port_net $clock_net] $trunk_nets $receive_nets] {$net getName}]
+# Each memory clock gate drives its memory's clock pin straight, so the builder puts no buffer behind it.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[is_memory_clock $iterm] ? $iterm : [continue]}}]] > 0} {
+    lappend gate_nets $net
+  }
+}
+set hand_built_clock_nets [lmap net [concat [list $port_net $clock_net] $trunk_nets $receive_nets $gate_nets] {$net getName}]
 foreach net $hand_built_clock_nets {
   set_dont_touch $net
 }

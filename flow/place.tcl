@@ -4,6 +4,13 @@ load_stage 3_2_stitch
 set_dont_use $placement_dont_use
 
 set block [ord::get_db_block]
+# steps of the level's own, if it has them
+if {[file exists flow/${level}_place.tcl]} {
+  source flow/${level}_place.tcl
+}
+if {[info procs place_memory_clock_gates] ne ""} {
+  place_memory_clock_gates
+}
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en and test_mode by case analysis, and buffering and repair leave
@@ -45,6 +52,9 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+if {[info procs place_spare_cells] ne ""} {
+  place_spare_cells
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -14,6 +14,14 @@ file mkdir $results_dir $reports_dir $logs_dir
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set vt_flavours {LVT RVT SLVT}
 
+# the memories' views; a stage may put run-time copies in their place
+proc memory_libraries {} {
+  if {[info exists ::memory_libraries]} {
+    return $::memory_libraries
+  }
+  list $::platform_dir/lib/NLDM/fakeregfile_64x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
 proc corner_libraries {corner {mode func}} {
   set files {}
   foreach flavour $::vt_flavours {
@@ -24,7 +32,7 @@ proc corner_libraries {corner {mode func}} {
   }
   if {$::level eq "girona_ed"} {
     # the memories have one typical view, which serves every corner behind the 10% derate of the constraints
-    lappend files $::platform_dir/lib/NLDM/fakeregfile_64x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
+    lappend files {*}[memory_libraries]
     # the lanes' timing view of the mode, written from the lane's constraints of that mode
     lappend files $::lane_dir/ed_lane_${corner}_$mode.lib
   }

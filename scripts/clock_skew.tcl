@@ -23,9 +23,13 @@ set block_insertion_limit 650.0
 set lane_insertion_limit 380.0
 set partition_skew_limit 60.0
 set block_skew_limit 120.0
+# each memory clock pin leads the registers that launch the memory's inputs on that pin by at least this much
+set memory_lead_limit 40.0
 set capture_flop_count 129
-# the core_clk limits bind at the slow corner, and the other corners are reported
+# the core_clk limits bind at the slow corner, and the other corners are reported; the memories' lead binds at the
+# slow and fast corners
 set core_clock_corners {SS}
+set memory_lead_corners {SS FF}
 
 set failures {}
 proc fail {message} {
@@ -340,6 +344,17 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 if {$falling > 0} {
   fail "$falling core_clk registers take the falling edge, which this check does not measure"
 }
+# A memory with separate read and write clocks counts once above; every clock pin of each memory is taken here.
+if {[info exists memory_clock_inputs]} {
+  set memory_pins {}
+  dict for {master clocks} $memory_clock_inputs {
+    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+      foreach port [dict keys $clocks] {
+        lappend memory_pins [instance_pin $inst $port]
+      }
+    }
+  }
+}
 
 set binding [expr {$corner in $core_clock_corners}]
 set root [boundary_pin "" core_clk]
@@ -415,6 +430,64 @@ if {[llength $memory_pins] > 0} {
     append line [format ", on average %.1f ps ahead of the top's registers" [expr {$top_mean - $memory_mean}]]
   }
   puts $line
+
+  # each memory clock pin against the registers that launch the inputs that it captures, late arrivals against
+  # late ones as for skew, and early against early
+  set lead_binding [expr {$corner in $memory_lead_corners}]
+  puts ""
+  puts "Memory clock pins: lead over the earliest register that launches an input captured on the pin[expr {$lead_binding ? {} : {, reported only}}]"
+  puts [format "%-44s %7s %9s %7s %7s  %s" "memory clock pin" launch "from block" late early "earliest register"]
+  set leads {}
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $memory_pins] {
+    set inst [get_property $pin instance]
+    set name [get_full_name $pin]
+    set master [get_property $inst ref_name]
+    set port [get_property $pin name]
+    if {![dict exists $memory_clock_inputs $master $port]} {
+      fail "$name: no inputs are listed for $master pin $port"
+      continue
+    }
+    set inputs {}
+    foreach pattern [dict get $memory_clock_inputs $master $port] {
+      foreach input [get_pins -quiet [get_full_name $inst]/$pattern] {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] == 0} {
+      fail "$name: no inputs match [dict get $memory_clock_inputs $master $port]"
+      continue
+    }
+    set launch {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      if {[get_property $start is_register_clock]} {
+        lappend launch $start
+      }
+    }
+    if {[llength $launch] == 0} {
+      fail "$name: no register launches its inputs"
+      continue
+    }
+    set earliest ""
+    foreach start $launch {
+      set late [clock_arrival $start max]
+      if {$earliest eq "" || $late < [lindex $earliest 0]} {
+        set earliest [list $late [clock_arrival $start min] [get_full_name $start]]
+      }
+    }
+    set early [tcl::mathfunc::min {*}[lmap start $launch {clock_arrival $start min}]]
+    set lead_late [expr {[lindex $earliest 0] - [clock_arrival $pin max]}]
+    set lead_early [expr {$early - [clock_arrival $pin min]}]
+    lappend leads $lead_late
+    puts [format "%-44s %7d %9.1f %7.1f %7.1f  %s" $name [llength $launch] [expr {[clock_arrival $pin max] - $root_late}] \
+      $lead_late $lead_early [lindex $earliest 2]]
+    if {$lead_binding && $lead_late < $memory_lead_limit} {
+      fail [format "%s leads its launching registers by %.1f ps, under %.0f ps" $name $lead_late $memory_lead_limit]
+    }
+  }
+  if {[llength $leads] > 0} {
+    lassign [range_of $leads] least most
+    puts [format "memory leads: %d pins, %.1f to %.1f ps late against late" [llength $leads] $least $most]
+  }
 }
 
 puts ""

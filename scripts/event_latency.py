@@ -8,7 +8,7 @@ import sys
 import time
 from pathlib import Path
 
-from xprop_check import MEMORY_MODELS, ROOT, CheckError, apply_swaps, design_sources, kit_models, simulate
+from xprop_check import MEMORY_MODELS, ROOT, CheckError, apply_swaps, design_sources, rtl_cell_models, simulate
 
 LEVEL = "girona_ed"
 LANES = 8
@@ -114,9 +114,9 @@ def validate(run, limit):
         raise CheckError("the bench printed no verdict")
 
 
-def file_list(swaps):
+def file_list(swaps, out):
     design = json.loads((ROOT / "designs" / f"{LEVEL}.json").read_text())
-    cells = kit_models()[:-1]
+    cells = rtl_cell_models(out)
     memories = [ROOT / name for name in MEMORY_MODELS]
     sources = apply_swaps(design_sources(LEVEL), [ROOT / swap for swap in swaps])
     bench = [ROOT / name for name in design["bench"]["files"]] + [ROOT / name for name in BENCH_FILES]
@@ -185,7 +185,7 @@ def main():
         out = Path(args.out)
         out = out if out.is_absolute() else ROOT / out
         out.mkdir(parents=True, exist_ok=True)
-        files, plusargs = file_list(args.swap)
+        files, plusargs = file_list(args.swap, out)
         for test in tests:
             if f"+test={test}" not in plusargs:
                 raise CheckError(f"the design file's bench has no run +test={test}")

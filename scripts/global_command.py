@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from xprop_check import MEMORY_MODELS, ROOT, CheckError, apply_swaps, design_sources, kit_models, simulate
+from xprop_check import MEMORY_MODELS, ROOT, CheckError, apply_swaps, design_sources, rtl_cell_models, simulate
 
 LEVEL = "girona_ed"
 TESTS = ("global", "workload", "resets")
@@ -30,12 +30,12 @@ FAILURE_LINE = re.compile(r"error\b.*?\[\d+ ps\] (?P<test>\w+): (?P<message>.*)$
 VERDICT_LINE = re.compile(r"BENCH (PASS|FAIL)")
 
 
-def file_list(swaps):
+def file_list(swaps, out):
     design = json.loads((ROOT / "designs" / f"{LEVEL}.json").read_text())
     memories = [ROOT / name for name in MEMORY_MODELS]
     sources = apply_swaps(design_sources(LEVEL), swaps)
     bench = [ROOT / name for name in design["bench"]["files"]]
-    files = kit_models()[:-1] + memories + sources + bench
+    files = rtl_cell_models(out) + memories + sources + bench
     for path in files:
         if not path.is_file():
             raise CheckError(f"missing input {path}")
@@ -97,9 +97,9 @@ def main():
         command = shlex.split(args.sim)
         if not command:
             raise CheckError("no simulator command")
-        current = file_list([])
-        release = file_list([ROOT / args.release])
-        partial = file_list([partial_register_block(args.out)])
+        current = file_list([], args.out)
+        release = file_list([ROOT / args.release], args.out)
+        partial = file_list([partial_register_block(args.out)], args.out)
     except CheckError as error:
         print(f"global command: cannot run: {error}")
         return 1

@@ -17,7 +17,7 @@ FLAVOURS = ("L", "SL")
 MEMORY_MODELS = ("models/fakeram_256x64.v", "models/fakeregfile_64x64.v")
 BENCH_FILES = ("tests/xprop/xprop_pkg.sv", "tests/xprop/xprop_clock_gate_monitor.sv")
 BENCHES = {"ed_lane": "xprop_lane_tb", "girona_ed": "xprop_top_tb"}
-MONITORED_GATE = "ICGx1_ASAP7_75t_R"
+MONITORED_GATES = ("ICGx1_ASAP7_75t_R", "ICGx8DC_ASAP7_75t_L")
 
 RESULT_LINE = re.compile(
     r"XPROP (?:"
@@ -62,6 +62,14 @@ def flavour_models(models, out):
     return copies
 
 
+# cells for a run on the RTL, which instantiates kit cells of every flavour
+def rtl_cell_models(out):
+    out = Path(out)
+    out = out if out.is_absolute() else ROOT / out
+    models = kit_models()[:-1]
+    return models + flavour_models(models, out)
+
+
 def design_sources(level):
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     return [ROOT / name for name in design["files"]]
@@ -88,13 +96,13 @@ def apply_swaps(sources, swaps):
 def check_gates(sources):
     for source in sources:
         for cell in sorted(set(re.findall(r"\b(ICG\w+_ASAP7_75t_\w+)\s", source.read_text()))):
-            if cell != MONITORED_GATE:
+            if cell not in MONITORED_GATES:
                 raise CheckError(f"{source} uses clock gate {cell}, which the testbench does not monitor")
 
 
 # clock gates that a netlist run must find monitored, each lane netlist counted once for each of its instances
 def netlist_gates(sources):
-    gate = re.compile(rf"^\s*{MONITORED_GATE}\s", flags=re.M)
+    gate = re.compile(rf"^\s*(?:{'|'.join(MONITORED_GATES)})\s", flags=re.M)
     counts = [len(gate.findall(source.read_text())) for source in sources]
     if len(sources) == 1:
         return counts[0]
@@ -121,7 +129,7 @@ def file_list(args, out):
         if args.lane_netlist:
             raise CheckError("--lane-netlist goes with --netlist")
         sources = apply_swaps(design_sources(level), [ROOT / swap for swap in args.swap])
-        cells = models[:-1]
+        cells = rtl_cell_models(out)
     memories = [ROOT / name for name in MEMORY_MODELS] if level == "girona_ed" else []
     bench = [ROOT / name for name in BENCH_FILES] + [ROOT / "tests" / "xprop" / f"{BENCHES[level]}.sv"]
     files = cells + memories + sources + bench

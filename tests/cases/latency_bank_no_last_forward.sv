@@ -45,6 +45,8 @@ module ed_bank (
   logic [TABLES-1:0] select_last;
   logic [TABLES-1:0] select_memory;
   logic [63:0]       memory_data [TABLES];
+  logic [TABLES-1:0] memory_read_clk;
+  logic [TABLES-1:0] memory_write_clk;
   logic [63:0]       merged_count [TABLES];
 
   logic              count_event;
@@ -134,8 +136,24 @@ module ed_bank (
   end
 
   // bin read
+  // Each memory clock pin has a gate of its own, open in the cycles in which that pin's enable is high.
+  ed_memory_clock_gate u_transition_read_clock_gate (
+    .clk       (clk),
+    .enable    (lookup_active),
+    .scan_en   (scan_en),
+    .gated_clk (memory_read_clk[0])
+  );
+
+  ed_memory_clock_gate u_transition_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_event),
+    .scan_en   (scan_en),
+    .gated_clk (memory_write_clk[0])
+  );
+
   ed_regfile_64x64 u_transition_ram (
-    .clk           (clk),
+    .read_clk      (memory_read_clk[0]),
+    .write_clk     (memory_write_clk[0]),
     .read_enable   (lookup_active),
     .read_address  (lookup_bin[0]),
     .read_data     (memory_data[0]),
@@ -144,8 +162,23 @@ module ed_bank (
     .write_data    (write_value[0])
   );
 
+  ed_memory_clock_gate u_interval_read_clock_gate (
+    .clk       (clk),
+    .enable    (lookup_active),
+    .scan_en   (scan_en),
+    .gated_clk (memory_read_clk[1])
+  );
+
+  ed_memory_clock_gate u_interval_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_event),
+    .scan_en   (scan_en),
+    .gated_clk (memory_write_clk[1])
+  );
+
   ed_regfile_64x64 u_interval_ram (
-    .clk           (clk),
+    .read_clk      (memory_read_clk[1]),
+    .write_clk     (memory_write_clk[1]),
     .read_enable   (lookup_active),
     .read_address  (lookup_bin[1]),
     .read_data     (memory_data[1]),

@@ -104,6 +104,7 @@ module xprop_top_tb;
   );
 
   bind ICGx1_ASAP7_75t_R xprop_clock_gate_monitor u_xprop_monitor (.*);
+  bind ICGx8DC_ASAP7_75t_L xprop_clock_gate_monitor u_xprop_monitor (.*);
 
   // clocks
   initial begin

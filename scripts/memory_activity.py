@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+import time
+from pathlib import Path
+
+from xprop_check import MEMORY_MODELS, ROOT, CheckError, apply_swaps, design_sources, rtl_cell_models, simulate
+
+LEVEL = "girona_ed"
+BENCH_TOP = "memory_activity_tb"
+BENCH_FILES = ("tests/memory/memory_activity_monitor.sv", "tests/memory/memory_activity_tb.sv")
+# the 36 memory clock pins: rclk and wclk of both tables of the eight banks, and clk of the four ring memories
+PINS = [f"u_bank_{bank}.u_{table}_ram/{clock}" for bank in range(8) for table in ("transition", "interval")
+        for clock in ("rclk", "wclk")] + [f"u_ring.u_ram_{ram}/clk" for ram in range(4)]
+
+RESULT_LINE = re.compile(
+    r"MEMORY (?:"
+    r"PIN (?P<pin>\S+) cycles (?P<cycles>\d+) edges (?P<edges>\d+) accesses (?P<accesses>\d+) "
+    r"idle_edges (?P<idle>\d+) missed (?P<missed>\d+) unknown (?P<unknown>\d+)"
+    r"|FAIL (?P<fail_pin>\S+): (?P<message>.*)"
+    r")$"
+)
+BENCH_LINE = re.compile(r"BENCH (PASS|FAIL)")
+# faults that a bad case must show
+EXPECTATIONS = {
+    "late-enable": "edges in cycles without an access and accesses without an edge",
+    "open-gate": "edges in cycles without an access",
+}
+
+
+def parse_log(text):
+    pins = {}
+    failures = []
+    bench = None
+    for line in text.splitlines():
+        verdict = BENCH_LINE.fullmatch(line.strip())
+        if verdict:
+            bench = "fail" if bench == "fail" else verdict.group(1).lower()
+        position = line.find("MEMORY ")
+        if position < 0:
+            continue
+        match = RESULT_LINE.fullmatch(line[position:].rstrip())
+        if not match:
+            raise CheckError(f"unparsed result line: {line}")
+        if match["pin"]:
+            if match["pin"] in pins:
+                raise CheckError(f"two summaries for {match['pin']}")
+            pins[match["pin"]] = {key: int(match[key]) for key in
+                                  ("cycles", "edges", "accesses", "idle", "missed", "unknown")}
+        else:
+            failures.append(f"{match['fail_pin']}: {match['message']}")
+    return pins, failures, bench
+
+
+# incomplete or inconsistent figures make the run unreadable, not passed
+def validate(pins, bench):
+    missing = [pin for pin in PINS if pin not in pins]
+    if missing:
+        raise CheckError(f"no figures for {len(missing)} memory clock pins, such as {missing[0]}")
+    extra = [pin for pin in pins if pin not in PINS]
+    if extra:
+        raise CheckError(f"figures for unknown pins, such as {extra[0]}")
+    for pin, figures in pins.items():
+        if figures["cycles"] == 0:
+            raise CheckError(f"{pin}: no core clock cycles")
+        if figures["edges"] - figures["idle"] != figures["accesses"] - figures["missed"]:
+            raise CheckError(f"{pin}: edges, accesses and the cycles that differ do not add up")
+    if bench is None:
+        raise CheckError("the bench printed no verdict")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock edges against accesses at each memory clock pin in a bench "
+                                                 "run on the RTL, and each memory's activity.")
+    parser.add_argument("--sim", default=os.environ.get("SIM", ""), help="simulator command (default: $SIM)")
+    parser.add_argument("--test", default="workload", help="bench test to run (default: workload)")
+    parser.add_argument("--swap", action="append", default=[], help="RTL file that replaces the source of its module")
+    parser.add_argument("--expect", choices=sorted(EXPECTATIONS),
+                        help="the run passes only if it ends and finds this fault (bad cases)")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=float, default=900.0, help="seconds a run")
+    parser.add_argument("--out", default="build/memory_activity", help="folder for file lists and logs")
+    args = parser.parse_args()
+
+    try:
+        command = args.sim.split()
+        if not command:
+            raise CheckError("no simulator command: give --sim or set SIM")
+        out = Path(args.out)
+        out = out if out.is_absolute() else ROOT / out
+        out.mkdir(parents=True, exist_ok=True)
+        design = json.loads((ROOT / "designs" / f"{LEVEL}.json").read_text())
+        if f"+test={args.test}" not in design["bench"]["plusargs"]:
+            raise CheckError(f"the design file's bench has no run +test={args.test}")
+        sources = apply_swaps(design_sources(LEVEL), [ROOT / swap for swap in args.swap])
+        files = rtl_cell_models(out) + [ROOT / name for name in MEMORY_MODELS] + sources \
+            + [ROOT / name for name in design["bench"]["files"]] + [ROOT / name for name in BENCH_FILES]
+        for path in files:
+            if not path.is_file():
+                raise CheckError(f"missing input {path}")
+        name = args.test + "".join(f"_{Path(swap).stem}" for swap in args.swap)
+        listing = out / f"{name}.f"
+        listing.write_text("// Generated by scripts/memory_activity.py\n" + "".join(f"{path}\n" for path in files))
+        log = out / f"{name}.log"
+        arguments = ["-f", str(listing), "--top", BENCH_TOP, "--seed", str(args.seed), f"+test={args.test}"]
+        start = time.monotonic()
+        returncode, text = simulate(command + arguments, args.timeout, log)
+        seconds = time.monotonic() - start
+        try:
+            pins, failures, bench = parse_log(text)
+            validate(pins, bench)
+        except CheckError as error:
+            tail = "\n".join(text.splitlines()[-20:])
+            raise CheckError(f"{error} (exit {returncode}, log {log})\n{tail}")
+    except CheckError as error:
+        print(f"memory activity: cannot run: {error}")
+        return 1
+
+    cycles = pins[PINS[0]]["cycles"]
+    print(f"memory activity {name}: {cycles} core cycles, {seconds:.1f} s")
+    print(f"  {'memory clock pin':34} {'edges':>8} {'accesses':>9} {'activity':>9} {'idle edges':>11} {'missed':>7}")
+    for pin in PINS:
+        figures = pins[pin]
+        print(f"  {pin:34} {figures['edges']:8d} {figures['accesses']:9d} "
+              f"{100.0 * figures['accesses'] / figures['cycles']:8.2f}% {figures['idle']:11d} {figures['missed']:7d}")
+    idle = sum(figures["idle"] for figures in pins.values())
+    missed = sum(figures["missed"] for figures in pins.values())
+    unknown = sum(figures["unknown"] for figures in pins.values())
+    edges = sum(figures["edges"] for figures in pins.values())
+    accesses = sum(figures["accesses"] for figures in pins.values())
+    print(f"  all pins: {edges} edges, {accesses} accesses, {idle} edges without an access, "
+          f"{missed} accesses without an edge, {unknown} cycles with an unknown enable")
+
+    if args.expect:
+        for failure in failures[:1]:
+            print(f"FAIL {failure}")
+        found = idle > 0 and (missed > 0 or args.expect == "open-gate")
+        if not found:
+            print(f"memory activity {name}: bad case not rejected, no {EXPECTATIONS[args.expect]}")
+            return 1
+        print(f"memory activity {name}: bad case rejected as expected, {idle} edges without an access and "
+              f"{missed} accesses without an edge")
+        return 0
+    for failure in failures:
+        print(f"FAIL {failure}")
+    faults = []
+    if idle or missed:
+        faults.append(f"{idle} edges without an access and {missed} accesses without an edge")
+    if edges != accesses:
+        faults.append(f"{edges} edges against {accesses} accesses")
+    if unknown:
+        faults.append(f"{unknown} cycles with an unknown enable")
+    if accesses == 0:
+        faults.append("no memory was accessed")
+    if bench != "pass":
+        faults.append("the bench itself failed")
+    if returncode != 0 and not faults:
+        faults.append(f"the simulator exited {returncode}")
+    if faults:
+        print(f"memory activity {name}: FAILED, {'; '.join(faults)}, log {log}")
+        return 1
+    print(f"memory activity {name}: passed, every memory clock edge comes with an access and every access with an "
+          f"edge")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
