@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check memory-timing all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -194,7 +194,7 @@ signoff: layout releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in release-check eco-timing check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush skew flat-timing equiv; do \
+	for check in release-check eco-timing memory-timing check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -404,6 +404,25 @@ eco-timing: $(BUILD)/$(RELEASE_1_1)/6_final.odb $(BUILD)/$(RELEASE_1_0)/6_final.
 	  echo "ECO timing rejected its bad case"; \
 	else \
 	  echo "ECO timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
+	fi; exit $$status
+
+# setup at SS and hold at FF at each memory clock gate's enable and at each memory's inputs on the routed block, and
+# the check's bad case, a margin that no pin meets, which must fail
+memory_timing = CORNER=$(1) LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/memory_timing.tcl
+
+memory-timing: $(BUILD)/girona_ed/6_final.odb
+	@status=0; for corner in SS FF; do \
+	  log=$(BUILD)/girona_ed/logs/memory_timing_$$corner.log; \
+	  $(call memory_timing,$$corner) > $$log 2>&1 || status=1; \
+	  grep -E '^(setup|hold) at|^FAIL' $$log || { echo "memory timing at $$corner printed no result"; status=1; }; \
+	done; \
+	log=$(BUILD)/girona_ed/logs/memory_timing_bad_case.log; \
+	if MARGIN=1000 $(call memory_timing,SS) > $$log 2>&1; then \
+	  echo "memory timing passed its bad case"; status=1; \
+	elif grep -q "^FAIL: setup SS slack" $$log; then \
+	  echo "memory timing rejected its bad case"; \
+	else \
+	  echo "memory timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
 	fi; exit $$status
 
 # four-state reset simulation on the RTL and the netlists of both levels, and the check's bad case, which must fail

@@ -12,6 +12,11 @@ routed block and DR-22 by the block's sign-off in shift mode; they change the
 plan's drop budget and the lane's pins, so they are listed here with the same
 columns. DR-23 to DR-25 come from a review of the plan for release 1.1, the
 global counter command made by a functional patch on release 1.0's layout.
+DR-26 and DR-27 come from a review of the plan for release 1.2, a clock gate
+in front of each of the 36 memory clock pins with the block laid out anew,
+by one reading across the banks, the ring, the memory wrappers and models,
+the kit's clock gate timing tables, the flow's settings and the sign-off's
+power, clock and timing checks, running no flow.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +310,32 @@ global counter command made by a functional patch on release 1.0's layout.
      - The [frozen] check's figures ``cells_moved`` and ``nets_rerouted``,
        ``make skew`` in all eight placements and FF hold in the sign-off
        (run R12, in the ECO record).
+   * - DR-26
+     - The lanes' clock gate, ICGx1, into a 25 fF memory clock pin with its
+       wire gives about 400 ps of transition and 198 ps of delay at SS,
+       past the memory's 227 ps table, the 60 ps clock slew limit and nearly
+       the 370 ps high phase. The flow lists clock gates as dont_use, so
+       repair cannot upsize it, and a one-sink gated net behind the
+       hand-built trunk gets no tree.
+     - serious
+     - The memory gates are ICGx8DC in LVT (about 43 ps of transition into
+       27 fF at SS) behind a wrapper of their own in the top,
+       ``ed_memory_clock_gate``; the lanes' wrapper is unchanged. Each gate
+       stands beside its memory's pin, its output is left to it alone, and
+       the four-state check monitors it.
+     - The sign-off's ``clocks`` (slew at every memory clock pin) and
+       ``electrical`` checks at SS on run R13, and ``make xprop``.
+   * - DR-27
+     - Release 1.1 clocks the memory pins about 50 ps ahead of the registers
+       that drive their inputs, which the memories' 50 ps input hold needs.
+       A gate at the pin's old tap adds its own delay (about 23 ps at FF for
+       a strong cell) and takes the lead away, and hold repair then faces
+       about 1,540 memory inputs.
+     - serious
+     - The tree builder reads the memories' clock pins with an insertion
+       delay of 125 ps and clocks each pin, through its gate, that much
+       ahead of the registers; the skew script fails any pin that leads the
+       registers launching its inputs by less than 40 ps at SS or FF.
+     - ``make skew`` at SS, FF and TT, with each pin's lead, and FF hold in
+       the sign-off, with the hold buffer count before and after (run R13,
+       in the release 1.2 record).

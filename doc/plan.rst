@@ -543,8 +543,9 @@ The trunk's estimate leaves 50 to 100 ps of the top's share, and the lane's
 share leaves 80 ps under its own limit. Skew is at most 60 ps within a
 partition and 120 ps across the block. The top's own registers are balanced
 to the lane registers, so that the one-cycle paths between lanes and top see
-no more than the block's skew. The macros' clock pins are tapped about 40 ps
-ahead of the bank flip-flops for their hold (see Budgets).
+no more than the block's skew. The macros' clock pins are clocked about 40 ps
+ahead of the bank flip-flops for their hold (see Budgets, and Memory clocking
+for release 1.2).
 
 The trunk's wide wires run on M6 and M7 only; the drops to the buffers and
 the lane pins keep the default width, since a wide M5 wire meeting a pin's
@@ -696,13 +697,14 @@ patch is applied to release 1.0's routed and repaired block before fill
 
 The lane's netlist, GDS and views stay those of release 1.0. make rebuilds
 release 1.0's block from its own register block (``rtl/release-1.0``) under
-``build/release-1.0``, and ``make release-1.0-check`` compares it, and the
-lane, with release 1.0's hashes.
+``build/release-1.0``, and release 1.1's under ``build/release-1.1``, and
+``make release-check`` compares both, and the lane, with their hashes.
 
 Spare cells
 ~~~~~~~~~~~
 
-The patch stage also places spare cells for later metal-only changes. Each
+The patch stage also places spare cells for later metal-only changes (in
+release 1.2 the placement stage places them, by the same rules). Each
 cluster holds one cell of the most used master of each kind in the block's
 own netlist, two of the inverters, buffers, NAND2 and NOR2, and a tie-low
 cell that drives all of the cluster's inputs. The outputs are left unloaded.
@@ -742,6 +744,85 @@ bank_7      586.1 to 587.1     142.8 to 143.6
 ring        302.0 to 303.6     138.2 to 140.1
 registers   329.2 to 330.3     123.1 to 123.9
 =========== ================== ==================
+
+Release 1.2
+-----------
+
+Release 1.1's block power in the workload run at TT is 266.1 mW. Its
+per-instance power splits as follows:
+
+============================================ ==========================================================
+Part                                         Power
+============================================ ==========================================================
+16 register files (fakeregfile_64x64)        118.4 mW, 7.40 mW each, nearly all internal power on rclk
+                                             and wclk at every edge
+4 ring memories (fakeram_256x64)             15.1 mW
+8 lanes, at the lane's own figure            83.0 mW
+The drop assumption's 2 mW per memory        40.0 mW
+The top's own cells and clock tree           9.7 mW
+============================================ ==========================================================
+
+The memories' Liberty models charge about 1.35 pJ on every edge of every
+clock pin, whether or not the memory reads or writes, and the memories are
+idle in nearly every cycle. Release 1.2 therefore stops each memory's clock
+in the cycles in which it neither reads nor writes. No port, register or
+function changes, and the lane is not touched: its netlist, GDS and views
+stay release 1.0's.
+
+Memory clocking
+~~~~~~~~~~~~~~~
+
+======================================= ================ ==========================================
+Memory                                  Clock pins       Gate enable, in the same cycle
+======================================= ================ ==========================================
+8 banks x 2 register files              rclk, wclk       rclk: the file's read enable (the bank's
+(fakeregfile_64x64)                                      lookup); wclk: its write enable
+4 ring memories (fakeram_256x64)        clk              the memory's chip enable
+======================================= ================ ==========================================
+
+Each of the 36 memory clock pins has a clock gate of its own,
+``ed_memory_clock_gate``, in the bank or the ring beside the memory wrapper.
+The register file wrapper takes separate read and write clocks. The gate's
+enable is the signal that drives the memory's enable pin in that cycle, so a
+memory takes a clock edge in exactly the cycles in which it reads or writes,
+and its read data holds between reads as before. In scan shift the gates stay
+closed: the enable is qualified with scan_en low and the gate's test enable
+is tied low, since no scan flip-flop sits behind them.
+
+A memory clock pin is a 25 fF load. The lanes' gate, ICGx1, would drive it
+with about 400 ps of transition at SS (DR-26), so the memory gates are
+ICGx8DC in LVT, which drives 27 fF with about 43 ps of transition and 36 ps
+of delay at SS (19 ps at FF), within the 60 ps clock slew limit. Placement
+puts each gate just outside its memory, level with the pin that it drives,
+and the gate's output gets no buffer.
+
+The memories need a clock about 40 ps ahead of the registers that drive
+their inputs, for the 50 ps hold at their inputs. A gate at the pin's old
+tap would take that lead away (DR-27). The tree builder reads, for the
+clock tree stage only, copies of the memories' views with an insertion delay
+of 125 ps at each clock pin; it balances each pin, through its gate, that
+much ahead of the registers. Timing after the tree reads the kit's views.
+The skew script reports each pin's lead over the earliest register that
+launches one of its inputs, and fails under 40 ps at SS and at FF. Tapping
+the gates higher up the finished tree was tried first: it met the lead at
+placement, but the long taps slowed the top's registers and broke the top's
+skew (95.8 ps against 60 ps at SS), and hold repair took 9,512 buffers.
+
+The gates' enables are timed like any path, with the gate's own clock pin as
+the capture point. The project's memory activity check
+(``make memory-activity``) counts, in the workload run on the RTL, each
+memory clock pin's edges and the cycles in which its enable is high, which
+must be the same cycles, and prints each memory's activity.
+
+The top is laid out anew from the new synthesis, since 36 gates enter the
+core_clk tree: a new revision of the block, not a patch. The outline, ports,
+pin places and pin order, macro places, channels, power grid and spare
+cells follow release 1.1's scripts, and sign-off's ``[frozen]`` compares
+the ports, pins, pin order and outline with release 1.1's finished block.
+
+With an event in every cycle on every lane, every memory takes an edge in
+every cycle and the block's power returns to about release 1.1's; the
+integration notes give both figures.
 
 Throughput figure
 -----------------
