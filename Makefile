@@ -199,8 +199,8 @@ signoff: layout releases
 	done; exit $$status
 
 # the flow's own gate on each routed level: unconstrained endpoints, constraints that match nothing, macros,
-# supplies, unrouted nets, router markers, slack and, on the block, what the functional patch kept of release 1.0,
-# each failing unless the pending list names it
+# supplies, unrouted nets, router markers, slack and, on the block, the ports, pins, pin order and outline that it
+# keeps of release 1.1, each failing unless the pending list names it
 flow_checks = placement,macros,grid,routing,constrained,sdc,slack,frozen
 
 flow_checks_run = $(SIGNOFF) run signoff/$(1).toml --only $(flow_checks) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$(1)-flow
@@ -531,9 +531,10 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(PICTURE_STAGE).def)
 	done
 	@python3 flow/picture_marks.py --def $(BUILD)/girona_ed/$(PICTURE_STAGE).def --image $(BUILD)/girona_ed/reports/girona_ed.png
 
-# the flow at full size through routing on both levels and the block's functional patch, early sign-off, the
-# routed levels' layout and timing gates, the floorplan check, release 1.0's hashes and equivalence of the last
-# netlists, in three branches: the lane's gates start once the lane is routed, beside the block's layout
+# the flow at full size through routing on both levels and releases 1.0 and 1.1 of the block, early sign-off, the
+# routed levels' layout and timing gates, the memory activity check, the floorplan check, both releases' hashes,
+# the skew script with the memories' lead and equivalence of the last netlists, in three branches: the lane's
+# gates start once the lane is routed, beside the block's layout
 ci-flow:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow-lane ci-flow-block ci-flow-layout
 
@@ -542,13 +543,14 @@ ci-flow:
 ci-flow-lane: ed_lane-final girona_ed-synth
 	@status=0; { $(call early_run,ed_lane); } || status=1; \
 	$(call flow_checks_run,ed_lane) || status=1; \
-	{ $(call early_run,girona_ed); } || status=1; exit $$status
+	{ $(call early_run,girona_ed); } || status=1; \
+	$(memory_activity) || status=1; exit $$status
 
 ci-flow-block: layout release-1.1-final
 	@$(call flow_checks_run,girona_ed)
 
 ci-flow-layout: layout releases
-	@status=0; for check in check-floorplan release-check equiv; do \
+	@status=0; for check in check-floorplan release-check skew equiv; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 

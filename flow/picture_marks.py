@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Marks the cells of a functional patch and the spare cells on a layout picture."""
+"""Marks the cells of a functional patch, the spare cells and the memory clock gates on a layout picture."""
 
 import argparse
 import re
 import subprocess
 import sys
 
-MARKS = [("eco_", "red", "patch cells"), ("spare_", "blue", "spare cells")]
+MARKS = [(r"^eco_", "red", "patch cells"), (r"^spare_", "blue", "spare cells"),
+         (r"(read|write|ram_\d)_clock_gate\\?\.u_icg$", "magenta", "memory clock gates")]
 
 
 def main():
@@ -33,7 +34,7 @@ def main():
     draw = []
     for prefix, colour, label in MARKS:
         points = [(margin + (int(x) / units - x1) * scale, height - margin - (int(y) / units - y1) * scale)
-                  for name, x, y in places if name.startswith(prefix)]
+                  for name, x, y in places if re.search(prefix, name)]
         radius = max(3, width // 400)
         draw += ["-fill", "none", "-stroke", colour, "-strokewidth", str(max(1, radius // 3))]
         for x, y in points:

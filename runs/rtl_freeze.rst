@@ -130,3 +130,42 @@ pass, and the others fail::
 
 A core reset during a GLOBAL_COMMAND write is not tried. The counters and snapshots are zero after any core
 reset, so no port can tell whether the write reached the lanes.
+
+Release 1.2: memory clock gates
+-------------------------------
+
+Release 1.1's block power in the workload run at TT is 266.1 mW, and its sign-off's per-instance power gives
+118.4 mW to the 16 register files (7.40 mW each, nearly all internal power on rclk and wclk at every edge) and
+15.1 mW to the 4 ring memories, whose enables are high in under 1% of the cycles (Design plan, section Release
+1.2). Release 1.2 therefore puts a clock gate in front of each of the 36 memory clock pins (commit b808b62), the
+second change to the frozen RTL:
+
+- ``ed_memory_clock_gate`` (new, in the top only): an ICGx8DC in LVT, its enable the input AND NOT scan_en,
+  its test enable tied low. The lanes' ``ed_clock_gate`` and the lane's RTL do not change.
+- ``ed_regfile_64x64`` takes separate read and write clocks; ``ed_ram_256x64`` keeps its one clock.
+- ``ed_bank`` gates each file's rclk with the lookup that drives its read enable and its wclk with the write
+  event that drives its write enable; ``ed_ring`` gates each memory's clk with its chip enable.
+
+No port, register or function changes, and the interface specification is unchanged. Release 1.1's sources
+that changed stand in ``rtl/release-1.1`` and its design file in ``designs/release-1.1``, from which make
+rebuilds release 1.1's block.
+
+The testbench and model are locked as they stood after release 1.1 (commit a3f57e6), so power is measured on
+the same workload and every run checks, through the model, that no access was lost. On the new RTL the bench
+passes every run on both levels. ``make memory-activity`` adds the project's own check: in the workload on the
+RTL, each memory clock pin's edges must fall in exactly the core cycles in which its enable is high, counted
+from two cycles after the core reset acts::
+
+   memory activity workload: 12759 core cycles
+     u_bank_1.u_transition_ram/rclk           76        76     0.60%           0       0
+     u_bank_6.u_transition_ram/rclk           86        86     0.67%           0       0
+     u_bank_6.u_transition_ram/wclk           56        56     0.44%           0       0
+     u_ring.u_ram_0/clk                      106       106     0.83%           0       0
+     all pins: 1504 edges, 1504 accesses, 0 edges without an access, 0 accesses without an edge
+   memory activity workload: passed
+
+(columns: edges, accesses, activity, edges without an access, accesses without an edge; the read clocks run
+at 0.15% to 0.67% of the cycles, the write clocks at 0.05% to 0.44%, the ring's at 0.83%). Its bad cases fail
+as they must: with every gate's enable one cycle late the totals are still equal (1,504 edges and accesses)
+but 1,192 edges fall in cycles without an access and 1,156 accesses have no edge; with every gate left open,
+457,856 edges fall in cycles without an access.
