@@ -406,15 +406,15 @@ eco-timing: $(BUILD)/$(RELEASE_1_1)/6_final.odb $(BUILD)/$(RELEASE_1_0)/6_final.
 	  echo "ECO timing failed its bad case for another cause"; tail -n 5 $$log; status=1; \
 	fi; exit $$status
 
-# setup at SS and hold at FF at each memory clock gate's enable and at each memory's inputs on the routed block, and
-# the check's bad case, a margin that no pin meets, which must fail
+# setup at SS and hold at FF at each memory clock gate's enable and at each memory's inputs, and the clock slew at
+# each memory clock pin, on the routed block, and the check's bad case, a margin that no pin meets, which must fail
 memory_timing = CORNER=$(1) LEVEL=girona_ed $(PNR) $(PNR_OPTIONS) scripts/memory_timing.tcl
 
 memory-timing: $(BUILD)/girona_ed/6_final.odb
 	@status=0; for corner in SS FF; do \
 	  log=$(BUILD)/girona_ed/logs/memory_timing_$$corner.log; \
 	  $(call memory_timing,$$corner) > $$log 2>&1 || status=1; \
-	  grep -E '^(setup|hold) at|^FAIL' $$log || { echo "memory timing at $$corner printed no result"; status=1; }; \
+	  grep -E '^(setup|hold|clock slew) at|^FAIL' $$log || { echo "memory timing at $$corner printed no result"; status=1; }; \
 	done; \
 	log=$(BUILD)/girona_ed/logs/memory_timing_bad_case.log; \
 	if MARGIN=1000 $(call memory_timing,SS) > $$log 2>&1; then \

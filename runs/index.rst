@@ -32,6 +32,7 @@ R10   ea53e17      girona_ed GDS     not read    not read   not read   0        
 R11   0029d6d      ed_lane   GDS     +30.6       0          +10.6      1        0    4,927, 65.85%         `Outline and drop`_
 R11   0029d6d      girona_ed GDS     +80.1       0          +11.4      0 (1)    0    74,086, 53%           `Outline and drop`_
 R12   2012adf      girona_ed GDS     +79.8       0          +11.4      0 (1)    0    74,117, 53%           `Release 1.1 patch`_
+R13   5b46ce0      girona_ed GDS     +35.9       0          +10.1      0        0    74,219, 53%           `Release 1.2 layout`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
@@ -57,13 +58,17 @@ taps over the core).
 .. _Release 1.1 patch: eco.rst
 .. _Release 1.1: release-1.1.rst
 .. _CI of release 1.1: ci.rst
+.. _Release 1.2 layout: release-1.2-layout.rst
 
 The release run of commit afb9a1d, R11's flow rebuilt from a clean checkout, is recorded in `Release 1.0`_,
 and the answers to the survivors of its mutant check in `Mutant survivors`_. R12 is release 1.1's block, a
 functional patch on R11 before fill, with R11's lane; its overflow columns are R11's, since the patch routes only
 its own nets (`Release 1.1 patch`_). Release 1.1's runs from a clean checkout are recorded in `Release 1.1`_,
-and its CI runs, one failed on a full disk, in `CI of release 1.1`_.
+and its CI runs, one failed on a full disk, in `CI of release 1.1`_. R13 is release 1.2's block, laid out anew
+with a clock gate in front of each memory clock pin, with R11's lane (`Release 1.2 layout`_); its slack is that of
+its whole sign-off.
 
-Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and block of
-run R11 and the routed block of run R12, with its patch cells circled red and its spares blue: ``ed_lane_routed.png`` and ``girona_ed_routed.png``. All are drawn by
+Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane of run R11 and the
+routed block of run R13, with its memory clock gates circled magenta and its spares blue: ``ed_lane_routed.png``
+and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.

@@ -14,16 +14,16 @@ ed_lane,synth_cells,29571
 ed_lane,timed_endpoints,25713
 ed_lane,wire_length_um,168555
 girona_ed,bench_lane_symbols_per_cycle,48
-girona_ed,cell_area_um2,6173.13
+girona_ed,cell_area_um2,6306.33
 girona_ed,core_area_um2,140130
 girona_ed,die_area_um2,141105
 girona_ed,excepted_endpoints,268
 girona_ed,exceptions,12
-girona_ed,hold_slack_ns,0.011436
+girona_ed,hold_slack_ns,0.010136
 girona_ed,max_delays_ns,4.44444
 girona_ed,period_ns,0.74074
-girona_ed,power_mw,264.581
-girona_ed,setup_slack_ns,0.080088
-girona_ed,synth_cells,29904
+girona_ed,power_mw,135.476
+girona_ed,setup_slack_ns,0.035919
+girona_ed,synth_cells,30049
 girona_ed,timed_endpoints,52703
 girona_ed,wire_length_um,447598

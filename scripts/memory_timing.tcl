@@ -1,8 +1,10 @@
 source flow/settings.tcl
 
 # setup at a slow corner, or hold at a fast one, at each memory clock gate's enable and at the inputs that each
-# memory clock pin captures, on the routed block; one corner a session
+# memory clock pin captures, and the clock slew at each memory clock pin, on the routed block; one corner a session
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.0}]
+# the specification's clock slew limit, in ps
+set clock_slew_limit 60.0
 set check [expr {[string match FF* $corner] ? "hold" : "setup"}]
 set result_file $reports_dir/memory_timing_$corner.rpt
 
@@ -52,9 +54,10 @@ proc worst_slack {pins} {
 
 set block [ord::get_db_block]
 set report [open $result_file w]
-puts $report [format "%-44s %10s %10s  %s" "memory clock pin" "gate ENA" "inputs" "worst input"]
+puts $report [format "%-44s %10s %10s %8s  %s" "memory clock pin" "gate ENA" "inputs" "slew" "worst input"]
 set gate_worst ""
 set input_worst ""
+set slew_worst ""
 set pins 0
 dict for {master clocks} $memory_clock_inputs {
   foreach inst [$block getInsts] {
@@ -84,10 +87,19 @@ dict for {master clocks} $memory_clock_inputs {
         }
       }
       set data [worst_slack $inputs]
+      set clock_pin [get_pins [$inst getName]/$port]
+      set slew [expr {max([get_property $clock_pin slew_max_rise], [get_property $clock_pin slew_max_fall])}]
       if {$gate eq "" || $data eq ""} {
         continue
       }
-      puts $report [format "%-44s %10.1f %10.1f  %s" $name [lindex $gate 0] [lindex $data 0] [lindex $data 1]]
+      puts $report [format "%-44s %10.1f %10.1f %8.1f  %s" $name [lindex $gate 0] [lindex $data 0] $slew [lindex $data 1]]
+      if {$slew > $clock_slew_limit} {
+        puts [format "FAIL: clock slew %.1f ps at %s at %s, over %.0f ps" $slew $name $corner $clock_slew_limit]
+        incr failures
+      }
+      if {$slew_worst eq "" || $slew > [lindex $slew_worst 0]} {
+        set slew_worst [list $slew $name]
+      }
       foreach {kind worst} [list gate $gate input $data] {
         if {[lindex $worst 0] < $margin} {
           puts [format "FAIL: %s %s slack %.1f ps at %s, under %.1f ps" $check $corner [lindex $worst 0] [lindex $worst 1] $margin]
@@ -111,5 +123,7 @@ if {$pins != 36} {
 if {$gate_worst ne "" && $input_worst ne ""} {
   puts [format "%s at %s: %d memory clock pins, worst gate enable %.1f ps (%s), worst memory input %.1f ps (%s) (%s)" \
     $check $corner $pins [lindex $gate_worst 0] [lindex $gate_worst 1] [lindex $input_worst 0] [lindex $input_worst 1] $result_file]
+  puts [format "clock slew at %s: at most %.1f ps at a memory clock pin (%s), limit %.0f ps" $corner [lindex $slew_worst 0] \
+    [lindex $slew_worst 1] $clock_slew_limit]
 }
 exit [expr {$failures > 0}]

@@ -134,12 +134,9 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave takes no bursts, so SEQ and NONSEQ transfers are alike and htrans[0] is not read; no register field lies above bit 25, so hwdata[31:26] are not read"
 
-# Release 1.1 is a functional patch on release 1.0's layout. The excepted cells are the gates of the old cones of
-# cmd_snapshot and cmd_clear that drive nothing once the registers take the new cones: sixteen decode gates, a
-# buffer that setup repair put in and one that design repair put in. Fill is placed again around the new cells.
+# The block is laid out anew from its own synthesis, with release 1.1's outline, ports, pin places and pin order,
+# so that its abstract stays release 1.1's for the chip.
 [frozen]
-start = "build/release-1.0/girona_ed/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_47150_", "_47151_", "_47152_", "_47153_", "_47154_", "_47155_", "_47156_", "_47157_", "_47158_", "_47159_",
-  "_47160_", "_47161_", "_47162_", "_47163_", "_47164_", "_47165_", "rebuffer8109", "load_slew7259"]
-reason = "gates of the old command-pulse cones, swept once the registers take the new cones; fill placed again"
+start = "build/release-1.1/girona_ed/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block of this release keeps release 1.1's abstract"
