@@ -17,19 +17,28 @@ Release   Block layout                  Change
 1.0       R11                           first release
 1.1       R12, a functional patch on    GLOBAL_COMMAND register; 130 spare cells in ten
           R11 before fill               clusters; no port, pin or lane change
+1.2       R13, laid out anew at         a clock gate in front of each of the 36 memory clock
+          release 1.1's outline and     pins; no port, pin, register or lane change; new
+          pins                          placement, clock tree and timing views
 ========= ============================= ======================================================
 
 Release 1.1 keeps release 1.0's outline, pins, pin order, placement and clock
 tree, and its lane partition byte for byte, so its floorplan, pin and timing
-interfaces are those of release 1.0. Both releases are built by make from a
-clean checkout: ``make layout`` builds release 1.1 in ``build/girona_ed``
-and, on the way, release 1.0's block in ``build/release-1.0/girona_ed``
-(``make release-1.0-final`` builds that alone).
+interfaces are those of release 1.0. Release 1.2 keeps release 1.1's outline,
+pins and pin order, so its LEF abstract and pin order file serve the chip's
+floorplan unchanged, and its lane partition is release 1.0's byte for byte.
+Its placement and clock tree are new, so its timing views, parasitics and
+port insertion (below) are its own and replace release 1.1's. All three
+releases are built by make from a clean checkout: ``make layout`` builds
+release 1.2 in ``build/girona_ed``, and ``make releases`` builds release
+1.0's block in ``build/release-1.0/girona_ed`` and release 1.1's in
+``build/release-1.1/girona_ed``; ``make release-check`` compares both with
+their hashes.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 has spare cells for metal-only changes, in ten clusters beside
+Releases 1.1 and 1.2 have spare cells for metal-only changes, in ten clusters beside
 the banks, the ring and the register block, outside the channels and the
 keep-out. Each cluster holds 13 cells, named ``spare_CLUSTER_N``: two
 INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI22x1, one
@@ -204,15 +213,35 @@ insertion from its budget and fails.
 
 The constraints name one reference register per clock, the one nearest the
 mean arrival of that clock at the top's registers, and take its insertion
-midway between the early and the late arrival. The table gives that insertion
-on layout R12 (release 1.1), with the least, mean and greatest insertion over the port
+midway between the early and the late arrival. The first table gives that
+insertion on layout R13 (release 1.2), the second on layout R12 (release 1.1),
+with the least, mean and greatest insertion over the port
 registers, which are the registers directly behind the input ports and
-directly ahead of the output ports. The reference registers are
+directly ahead of the output ports. On R13 the reference registers are
+``u_bank_5.bin_valid[1][45]$_SDFFE_PP0P_`` for core_clk and
+``u_bridge.request_write_data[12]$_DFFE_PP_`` for hclk; on R12
 ``u_ring.last_lane[2]$_SDFFE_PP0P_`` for core_clk (``u_stream.stream_data[62]$_DFFE_PP_``
 on release 1.0's layout R11, where the figures differ by less than 3 ps) and
 ``u_bridge.request_address[11]$_DFFE_PP_`` for hclk. The figures are
 reported by ``scripts/port_insertion.tcl`` (``make port-insertion``), with one
 corner loaded in each session.
+
+Release 1.2 (R13):
+
+====== ======== ========= ========= ======= ======= =======
+Corner Clock    Port      Reference Min     Mean    Max
+                registers register  (ps)    (ps)    (ps)
+                          (ps)
+====== ======== ========= ========= ======= ======= =======
+SS     core_clk 130       497.6     493.7   500.0   502.8
+SS     hclk     79        116.0     115.3   116.1   117.3
+TT     core_clk 130       373.4     370.7   375.7   378.2
+TT     hclk     79        85.0      84.3    85.2    86.2
+FF     core_clk 130       305.8     302.4   306.8   309.2
+FF     hclk     79        67.9      67.2    68.1    69.0
+====== ======== ========= ========= ======= ======= =======
+
+Release 1.1 (R12):
 
 ====== ======== ========= ========= ======= ======= =======
 Corner Clock    Port      Reference Min     Mean    Max
@@ -230,8 +259,10 @@ FF     hclk     79        65.6      64.9    65.7    66.4
 The corner SDC files carry these insertions. Because one figure serves both
 the early and the late paths, a port's slack against them differs from its
 slack against the resolved constraints by up to half the reference register's
-spread between early and late arrival. That is 30.7 ps for core_clk and 9.9 ps
-for hclk at SS, 22.4 ps and 6.9 ps at TT, and 18.0 ps and 5.4 ps at FF. Inputs
+spread between early and late arrival. On R13 that is 39.3 ps for core_clk and
+10.1 ps for hclk at SS, 28.4 ps and 7.1 ps at TT, and 22.6 ps and 5.4 ps at FF
+(on R12 30.7 ps and 9.9 ps at SS, 22.4 ps and 6.9 ps at TT, and 18.0 ps and
+5.4 ps at FF). Inputs
 gain that half spread. Outputs gain it less the clock reconvergence credit
 that the resolved form takes on the common clock path, which can make them
 lose up to the same amount. The script times both forms through twelve
@@ -264,7 +295,7 @@ scan_in[29:0] and scan_out[29:0], on the west edge. Each chain stays in one
 clock domain. The assignment of chains to lanes and domains is given in the
 *Interface specification*, section Block ports. The chains are stitched by
 location in the layout, so their lengths and order are those of the routed
-netlist, and every flip-flop in them inverts its data. On layout R11 the
+netlist, and every flip-flop in them inverts its data. On layouts R11 and R13 the
 chains are as follows, as the scan flush shifted them.
 
 ============================== ============ ====================== ========== ===============
@@ -289,11 +320,38 @@ grid on M8 and M9 down to M7 straps over the lanes, which meet the lanes' M6
 supply pins. The static drop on each rail is held within 3% of the supply,
 split as 1.0% in the lane and 2.0% in the top, because the drops of the two
 levels add and the top alone feeds the memories. At TT, 0.70 V, that is 7 mV
-in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%, and run R12 (release 1.1) reads the same. The 3% counts from
+in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%, and run R12
+(release 1.1) reads the same. Run R13 (release 1.2) reads 0.72% in the top,
+with the memories clocked only when they read or write. The 3% counts from
 the block's supply pins, so the chip grid's own drop to those pins comes on
 top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
-alike, is counted with 2 mW on top of its Liberty power. The block is expected near 0.2 W, and the
-measured figure comes from the workload activity at TT.
+alike, is counted with 2 mW on top of its Liberty power.
+
+The block's power comes from the workload activity at TT:
+
+=============================================== ============= =============
+Activity                                        Release 1.1   Release 1.2
+=============================================== ============= =============
+The workload run (memories accessed in 0.05% to 266.1 mW      135.5 mW
+0.83% of the cycles), measured by the sign-off
+Full memory activity, an event on every lane in about 266 mW  about 266 mW,
+every cycle, computed from the memories'                      at most 290 mW
+Liberty figures
+=============================================== ============= =============
+
+In release 1.1 every memory takes a clock edge in every cycle, so its power
+hardly depends on the event rate. In release 1.2 each memory clock pin takes
+an edge only in the cycles in which that memory reads or writes, and with an
+event on every lane in every cycle every memory does. The memories' views
+charge 1.345 pJ at each edge of a clock pin, 130.7 mW for the 36 pins at
+1.35 GHz, which brings release 1.2 back to release 1.1's figure; if every
+memory data, address and enable pin also toggled in every cycle, their
+0.013 pJ an edge adds up to 27.1 mW more. The lanes count with their own
+workload's 10.37 mW each in both figures; their power at that event rate is
+not computed. At full memory activity release 1.1's drop, 1.93% at the
+register files on the same grid and memory places, is the bound for release
+1.2 (run R12). The chip's power grid and budget take the full-activity
+figure.
 
 Keep-out
 --------

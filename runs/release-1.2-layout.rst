@@ -179,10 +179,9 @@ Figure                                       Release 1.1 (R12)                  
 ============================================ ================================== ==================================
 Setup at SS, hold (sign-off)                 +79.8 ps, +11.4 ps                 +35.9 ps, +10.1 ps
 Global routing overflow                      first route 0, 1 edge after the    first route 0 (after 4 rounds),
-                                             repair's incremental route (R11's) none after the incremental route
+                                             incremental route (R11's routes)   none after the incremental route
 Static drop (sign-off ir, TT)                1.93%                              0.72% (VSS), 0.70% (VDD)
-Synthesized cells, placed cell area          30,177 (release 1.1's             30,049; 6,306.3 µm²
-                                             design file), 6,173.1 µm²
+Synthesized cells, placed cell area          30,177; 6,173.1 µm²                30,049; 6,306.3 µm²
 Die area                                     141,104.5 µm²                      141,104.5 µm²
 Spare cells                                  130 in ten clusters                130 in ten clusters
 Mutants (all, control)                       30 of 30, 19 of 20                 29 of 30, 20 of 20
