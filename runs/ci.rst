@@ -61,3 +61,28 @@ Checkout at most               5.2 GB             5.5 GB
 A last trial, of commit 2d44f47 (documents changed since ea8a097), passed with exit 0 in 26 minutes 35 seconds.
 The run now sits just under its 30-minute aim, and the block's gates set its length. A busier machine will
 take it over.
+
+Release 1.2: trial of commit 3db1821
+------------------------------------
+
+For release 1.2 CI also builds release 1.1's block under ``build/release-1.1`` (its [frozen] start and its
+hashes) and the new block from its own synthesis, runs the memory activity check in the lane's branch, and runs
+the skew script, with each memory's lead and both its bad cases, beside the floorplan check, both releases'
+hashes and equivalence. A fresh clone of 3db1821 passed with exit 0 in 31 minutes 11 seconds, with 104 GB free
+at the start and at most 6.4 GB in its checkout. That is 1 minute 11 seconds over the 30-minute aim::
+
+  free space in /var/cache/girona-ed/ci16: 104 GB
+  release 1.0's views equal release 1.0
+  release 1.1's views equal release 1.1
+  clock skew at SS passed
+  clock skew rejected its bad memory case
+  PASS  frozen       4 of 4 items passed, 104 s
+  PASS  constrained  19 of 19 items passed, 1510 s
+  real	31m11.129s
+  exit 0
+
+The lane was routed 1 minute 33 seconds in, the new block 5 minutes 22 seconds in and release 1.1's block 25
+seconds after it, when the block's gates started. They took 25 minutes 11 seconds, nearly all of it the
+constraint audit (1,510 s against 1,340 s on ea8a097), which sets the run's length. The benches ended 9 and 17
+minutes in. Not tried: running the block's gates other than [frozen] as soon as the block is routed, and
+building releases 1.0 and 1.1 at a lower priority than the new block, which could each take up to a minute off.

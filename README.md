@@ -109,6 +109,8 @@ What is open:
   the sign-off notes that gate simulation and mutants slow down.
 - The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
   symbols, which no port shows (runs/mutants.rst).
+- CI passed in 31 minutes 11 seconds on commit 3db1821, over its 30-minute aim: the block's constraint audit
+  takes 25 minutes once the block is routed (runs/ci.rst).
 - Lane mutants 1, 5 and 8 stand as survivors in the sign-off's count although each is answered
   (runs/mutants.rst): mutant 1 by `+test=long_handover`, a run too long for the sign-off's bench, and mutants 5
   and 8 by `make mutant-proofs`. The check does not read those proofs.
@@ -157,9 +159,10 @@ the lane is routed, `signoff run --early` runs on each level, the sign-off's pla
 constraint, slack and [frozen] checks run on the lane against the pending list `tb/pending`, and the memory
 activity check runs. The same checks run on the block once it is routed, and beside them the floorplan check on
 the routed levels, both releases' hashes, the skew script with each memory's lead and the equivalence check,
-each also against its bad cases. CI fails if any of these fails. The last trial recorded, of release 1.1's
-commit 2d44f47, passed in 26 minutes 35 seconds ([runs/ci.rst](runs/ci.rst)); a trial of release 1.2 is not yet
-recorded. Its aim is 30 minutes.
+each also against its bad cases. CI fails if any of these fails. A trial of `.ci/run` from a fresh clone of
+commit 3db1821 with an empty HOME passed (exit 0) in 31 minutes 11 seconds and wrote at most 6.4 GB: 1 minute 11
+seconds over the 30-minute aim, which the block's constraint audit (25 minutes after the block is routed) sets.
+Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35 seconds ([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
