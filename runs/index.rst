@@ -59,6 +59,7 @@ taps over the core).
 .. _Release 1.1: release-1.1.rst
 .. _CI of release 1.1: ci.rst
 .. _Release 1.2 layout: release-1.2-layout.rst
+.. _Release 1.2: release-1.2.rst
 
 The release run of commit afb9a1d, R11's flow rebuilt from a clean checkout, is recorded in `Release 1.0`_,
 and the answers to the survivors of its mutant check in `Mutant survivors`_. R12 is release 1.1's block, a
@@ -66,7 +67,7 @@ functional patch on R11 before fill, with R11's lane; its overflow columns are R
 its own nets (`Release 1.1 patch`_). Release 1.1's runs from a clean checkout are recorded in `Release 1.1`_,
 and its CI runs, one failed on a full disk, in `CI of release 1.1`_. R13 is release 1.2's block, laid out anew
 with a clock gate in front of each memory clock pin, with R11's lane (`Release 1.2 layout`_); its slack is that of
-its whole sign-off.
+its whole sign-off. Release 1.2's runs from a clean checkout are recorded in `Release 1.2`_.
 
 Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane of run R11 and the
 routed block of run R13, with its memory clock gates circled magenta and its spares blue: ``ed_lane_routed.png``

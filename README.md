@@ -10,18 +10,18 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 
 ## Status
 
-**Release 1.2 is prepared** on commit 3db1821 (code, flow and checks) and this commit (documents); its release
-run from a clean checkout is not yet recorded. It gates the clock of each of the 20 memories: a clock gate in
-front of each of the 36 memory clock pins, opened only in the cycles in which that memory reads or writes, with
-the block laid out anew (layout R13, [runs/release-1.2-layout.rst](runs/release-1.2-layout.rst)) at release
-1.1's outline, pins and pin order. The block's power in the workload run at TT falls from 266.1 mW to
-135.48 mW, within the goal of 150 mW. On R13 the lane's whole sign-off printed SIGNOFF PASS ed_lane (28
-passed), with the lane's netlist, GDS and views release 1.0's byte for byte. The block's whole sign-off passed
-30 checks, [frozen] against release 1.1's finished block, equivalence with the new RTL, the power goal and both
-die-area goals among them, and failed only the record check on the figures that the release moved (power, setup
-slack, cell area); `signoff run --record` renewed them in [runs/signoff.csv](runs/signoff.csv). Every one of the
-project's own checks passed on R13 and rejected its bad cases. Until the release run, the block of R13 is not
-signed off.
+**Release 1.2 is commit b9af714**, and both levels are **signed off** on it. It gates the clock of each of the
+20 memories: a clock gate in front of each of the 36 memory clock pins, opened only in the cycles in which that
+memory reads or writes, with the block laid out anew (layout R13,
+[runs/release-1.2-layout.rst](runs/release-1.2-layout.rst)) at release 1.1's outline, pins and pin order. The
+block's power in the workload run at TT falls from 266.1 mW to 135.48 mW, within the goal of 150 mW. A fresh
+clone of b9af714, with the locked limits beside it, ran plain `make signoff` in 1 hour 17 minutes with exit 0:
+SIGNOFF PASS ed_lane (28 passed) and SIGNOFF PASS girona_ed (31 passed, the lock, [frozen] against release 1.1's
+finished block, equivalence with the new RTL, the power goal, both die-area goals and the record within 2% of
+[runs/signoff.csv](runs/signoff.csv) among them), then every one of the project's own checks, each rejecting its
+bad cases. `signoff run --release` then printed SIGNOFF PASS on both levels, and `make handoff` gathered the
+hand-off views ([runs/release-1.2.rst](runs/release-1.2.rst)). The lane's netlist, GDS and views are release
+1.0's byte for byte, and the block's GDS equals R13's. Commits after b9af714 change only records and this README.
 
 **Release 1.1 is commit c3ee093** ([runs/release-1.1.rst](runs/release-1.1.rst)) and **release 1.0 is commit
 afb9a1d** ([runs/release.rst](runs/release.rst)); make rebuilds both blocks from this checkout and `make
@@ -29,8 +29,8 @@ release-check` shows them equal to their hashes. The RTL is frozen at commit 1fc
 GLOBAL_COMMAND (commit f03621e) and the memory clock gates (commit b808b62)
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The testbench and model are locked as they stood after release
 1.1. Release 1.1's figures come from run R12 and its release run, release 1.2's from run R13 and its sign-off
-on commits 5b46ce0 to 3db1821, unless a row names another run; [runs/index.rst](runs/index.rst) has the table
-of all runs.
+and the release run of b9af714 (the same layout and figures), unless a row names another run;
+[runs/index.rst](runs/index.rst) has the table of all runs.
 
 | Target (specification) | Release 1.1 (R12) | Release 1.2 (R13) | Source |
 |---|---|---|---|
@@ -75,12 +75,9 @@ event-to-write latency and exact counting of the histogram banks, the memory clo
 GLOBAL_COMMAND in the bench against release 1.0's register block and the reset trials around it, the mutant
 proofs, the scan shift through every chain of both levels, the skew script with each memory's lead, flat timing
 across the hierarchy in both modes at SS and FF, and equivalence of both levels' last netlists to the RTL. Each
-is seen to fail on a bad case, and all passed on R13.
+is seen to fail on a bad case, and all passed on R13 and on the clean checkout of b9af714.
 
 What is open:
-- Release 1.2's release run: `make signoff` from a clean checkout and `signoff run --release` on both levels
-  have not yet run on it, so the block of R13 is not yet signed off (its own whole sign-off on R13 failed only
-  the record figures, since renewed).
 - The block holds 4,833 hold buffers, against 3,515 in release 1.1. The tree builder, with the memories' clock
   pins asking for an early clock, put the top's registers later against the lanes, and hold repair filled the
   lane-to-register-block paths (1,935 buffers in front of u_regs, against 533). The lead itself removed the 57
@@ -94,6 +91,9 @@ What is open:
 - The lane's first global route leaves one gcell edge over its adjusted capacity by one track, which the
   detailed router closes (release 1.0's lane, kept byte for byte).
 - The lane's clock slew at TT is 57.7 ps against 60.
+- The lane's sign-off RTL check notes in every run that 128 of its 15,365 compare points (the hypothesis units'
+  group_errors registers) rest on 20,000 random cycles rather than a proof; `make equiv` proves the lane's
+  netlist equal to its RTL in full (runs/release-1.2.rst).
 - The flow times shift mode through the lanes' functional arcs (the place-and-route session links a lane to
   its first view; see tools/README.rst); only the block's sign-off reads the shift views.
 - The place-and-route tool's extraction reads some long thin wires lighter than the sign-off's (21.7 ps
@@ -105,7 +105,7 @@ What is open:
   the reference. Release 1.2's insertion at the stream registers is 56 ps later at SS than release 1.1's, so the
   chip takes release 1.2's own views and constraints (doc/integration.rst).
 - The block's own timing views and abstract are built (`make handoff`) but no level above has read them.
-- The bench's runs take 35 to 72 s together depending on the machine's load, often over the 40 s after which
+- The bench's runs take 35 to 79 s together depending on the machine's load, often over the 40 s after which
   the sign-off notes that gate simulation and mutants slow down.
 - The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
   symbols, which no port shows (runs/mutants.rst).
