@@ -57,12 +57,7 @@ endef
 layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl constraints/$(call level_name,$(1))_func.sdc
 lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
 level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views) flow/spare_cells.tcl)
-layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call level_name,$(1)) $(call level_priority,$(1))$(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
-
-# The earlier releases' layout stages may run at a lower priority (RELEASE_PRIORITY, a command such as
-# 'nice -n 10'), which CI sets so that this release's block is routed first; by default they run as any stage.
-RELEASE_PRIORITY ?=
-level_priority = $(if $(and $(filter release-%,$(1)),$(RELEASE_PRIORITY)),$(RELEASE_PRIORITY) )
+layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
 # The block of this release gets spare cells in its placement (release 1.1's came with its patch), and the tree
 # builder reads the memories' clock pins with an insertion delay, so that they are clocked ahead through their gates.
@@ -209,12 +204,6 @@ signoff: layout releases
 flow_checks = placement,macros,grid,routing,constrained,sdc,slack,frozen
 
 flow_checks_run = $(SIGNOFF) run signoff/$(1).toml --only $(flow_checks) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/$(1)-flow
-# CI's two parts of the same checks on the block: all but [frozen] as soon as the block is routed, and [frozen]
-# once release 1.1's block, its start, is built
-ci_block_checks = $(SIGNOFF) run signoff/girona_ed.toml --only $(subst $(comma)frozen,,$(flow_checks)) -j $(SIGNOFF_CORES) \
-  --out $(BUILD)/signoff-runs/girona_ed-flow
-ci_frozen_check = $(SIGNOFF) run signoff/girona_ed.toml --only frozen -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-runs/girona_ed-frozen
-comma := ,
 
 flow-checks: layout release-1.1-final
 	@status=0; $(foreach level,$(LEVELS),$(call flow_checks_run,$(level)) || status=1;) exit $$status
@@ -557,12 +546,11 @@ ci-flow-lane: ed_lane-final girona_ed-synth
 	{ $(call early_run,girona_ed); } || status=1; \
 	$(memory_activity) || status=1; exit $$status
 
-ci-flow-block: layout
-	@$(ci_block_checks)
+ci-flow-block: layout release-1.1-final
+	@$(call flow_checks_run,girona_ed)
 
 ci-flow-layout: layout releases
-	@status=0; $(ci_frozen_check) || status=1; \
-	for check in check-floorplan release-check skew equiv; do \
+	@status=0; for check in check-floorplan release-check skew equiv; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -580,8 +568,7 @@ ci-bench-girona_ed:
 	  --out $(BUILD)/signoff-runs/girona_ed-bench
 
 ci:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-ed_lane ci-bench-girona_ed ci-flow \
-	  RELEASE_PRIORITY="nice -n 10"
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-ed_lane ci-bench-girona_ed ci-flow
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff-runs
