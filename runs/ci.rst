@@ -84,5 +84,13 @@ at the start and at most 6.4 GB in its checkout. That is 1 minute 11 seconds ove
 The lane was routed 1 minute 33 seconds in, the new block 5 minutes 22 seconds in and release 1.1's block 25
 seconds after it, when the block's gates started. They took 25 minutes 11 seconds, nearly all of it the
 constraint audit (1,510 s against 1,340 s on ea8a097), which sets the run's length. The benches ended 9 and 17
-minutes in. Not tried: running the block's gates other than [frozen] as soon as the block is routed, and
-building releases 1.0 and 1.1 at a lower priority than the new block, which could each take up to a minute off.
+minutes in.
+
+A second attempt ran the block's gates other than [frozen] as soon as the block was routed, [frozen] once
+release 1.1's block was built, and the layouts of releases 1.0 and 1.1 at a lower priority (``nice -n 10``), to
+start the constraint audit earlier (commit a1b9f85; the trial ran from a clone of the same tree). It passed with
+exit 0, but in 34 minutes 50 seconds: the block was routed 6 minutes 16 seconds in, later than before, and the
+audit took 1,695 s. The benches ended 11 and 19 minutes in. Commit 8cf1511 took CI back to 3db1821's branches.
+The run's length follows the single-threaded audit on the routed block, which grew from 1,340 s (release 1.1)
+to 1,510 s and 1,695 s with the new block's 4,833 hold buffers and the machine's load; CI stays over its
+30-minute aim.

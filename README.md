@@ -21,7 +21,8 @@ finished block, equivalence with the new RTL, the power goal, both die-area goal
 [runs/signoff.csv](runs/signoff.csv) among them), then every one of the project's own checks, each rejecting its
 bad cases. `signoff run --release` then printed SIGNOFF PASS on both levels, and `make handoff` gathered the
 hand-off views ([runs/release-1.2.rst](runs/release-1.2.rst)). The lane's netlist, GDS and views are release
-1.0's byte for byte, and the block's GDS equals R13's. Commits after b9af714 change only records and this README.
+1.0's byte for byte, and the block's GDS equals R13's. Commits after b9af714 change only records and this
+README, but for a change of CI's branches that was tried and taken back (commits a1b9f85 and 8cf1511).
 
 **Release 1.1 is commit c3ee093** ([runs/release-1.1.rst](runs/release-1.1.rst)) and **release 1.0 is commit
 afb9a1d** ([runs/release.rst](runs/release.rst)); make rebuilds both blocks from this checkout and `make
@@ -110,7 +111,8 @@ What is open:
 - The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
   symbols, which no port shows (runs/mutants.rst).
 - CI passed in 31 minutes 11 seconds on commit 3db1821, over its 30-minute aim: the block's constraint audit
-  takes 25 minutes once the block is routed (runs/ci.rst).
+  takes 25 minutes once the block is routed. Starting the block's gates before release 1.1 is built and running
+  the old releases at a lower priority did not help (34 minutes 50 seconds) and was taken back (runs/ci.rst).
 - Lane mutants 1, 5 and 8 stand as survivors in the sign-off's count although each is answered
   (runs/mutants.rst): mutant 1 by `+test=long_handover`, a run too long for the sign-off's bench, and mutants 5
   and 8 by `make mutant-proofs`. The check does not read those proofs.
