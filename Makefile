@@ -539,12 +539,9 @@ ci-flow:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow-lane ci-flow-block ci-flow-layout
 
 # Only ci-flow-layout runs make again after the layout, since the stamps of a stage must not be rewritten by two
-# makes at once. The block's layout and its gates set the run's length, so every other branch's checks and both
-# benches run at the lowest priority, to leave the single-threaded constraint audit a core of its own.
-ci_side = renice --priority 19 --pid $$$$ > /dev/null;
-
+# makes at once.
 ci-flow-lane: ed_lane-final girona_ed-synth
-	@$(ci_side) status=0; { $(call early_run,ed_lane); } || status=1; \
+	@status=0; { $(call early_run,ed_lane); } || status=1; \
 	$(call flow_checks_run,ed_lane) || status=1; \
 	{ $(call early_run,girona_ed); } || status=1; \
 	$(memory_activity) || status=1; exit $$status
@@ -553,7 +550,7 @@ ci-flow-block: layout release-1.1-final
 	@$(call flow_checks_run,girona_ed)
 
 ci-flow-layout: layout releases
-	@$(ci_side) status=0; for check in check-floorplan release-check skew equiv; do \
+	@status=0; for check in check-floorplan release-check skew equiv; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -563,11 +560,11 @@ CI_LANE_BENCH_CORES ?= 3
 CI_TOP_BENCH_CORES ?= 4
 
 ci-bench-ed_lane:
-	@$(ci_side) $(SIGNOFF) run signoff/ed_lane.toml --only $(BENCH_CHECKS) -j $(CI_LANE_BENCH_CORES) \
+	@$(SIGNOFF) run signoff/ed_lane.toml --only $(BENCH_CHECKS) -j $(CI_LANE_BENCH_CORES) \
 	  --out $(BUILD)/signoff-runs/ed_lane-bench
 
 ci-bench-girona_ed:
-	@$(ci_side) $(SIGNOFF) run signoff/girona_ed.toml --only $(BENCH_CHECKS) -j $(CI_TOP_BENCH_CORES) \
+	@$(SIGNOFF) run signoff/girona_ed.toml --only $(BENCH_CHECKS) -j $(CI_TOP_BENCH_CORES) \
 	  --out $(BUILD)/signoff-runs/girona_ed-bench
 
 ci:
