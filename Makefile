@@ -464,7 +464,8 @@ memory-activity:
 	exit $$status
 
 # sequential proofs that surviving mutants change no output of the lane's FIFO side or search side under the
-# specification's rules, and the proofs' bad cases, mutants that differ, which must be told apart
+# specification's rules, nor any write of a memory on the block's bank side in functional mode, and the proofs'
+# bad cases, mutants that differ, which must be told apart
 mutant_proof = python3 tests/mutants/prove_mutant.py --out $(BUILD)/mutant_proofs
 
 mutant-proofs:
@@ -476,6 +477,9 @@ mutant-proofs:
 	$(mutant_proof) unit_restart_high --expect equal || status=1; \
 	$(mutant_proof) unit_restart_low --expect differ || status=1; \
 	$(mutant_proof) unit_tally_stuck --expect differ || status=1; \
+	$(mutant_proof) memory_write_gate_open --expect equal || status=1; \
+	$(mutant_proof) memory_write_gate_closed --expect differ || status=1; \
+	$(mutant_proof) memory_write_gate_early --expect differ || status=1; \
 	exit $$status
 
 # GLOBAL_COMMAND in the bench's global and workload runs, which pass on the RTL and must fail on release 1.0's

@@ -249,3 +249,43 @@ for the same runs on one pinned core.
 Not run: the block's mutant check (45 minutes). It does not read the project's proofs, so it still counts
 mutant 90 as a survivor, and with 110 caught by the corners run its control logic count should be 19 of 20,
 which no run here confirms.
+
+Release 1.2: the block's mutant 5
+---------------------------------
+
+The block's mutant check on release 1.2 leaves one survivor in its draw (29 of 30 caught, control logic 20 of
+20): mutant 5, ``u_bank_3.u_interval_write_clock_gate.gate_enable`` stuck at 1 at pin ENA of the gate's ICG, so
+that bank 3's interval table takes a write clock edge in every cycle. The memory writes only on an edge with its
+write enable high, and that enable is ``write_event``, the same register that opens the gate, so the extra edges
+write nothing. The mutant costs power and changes no port, and ``make memory-activity`` rejects it (its bad case
+``tests/cases/memory_gate_open.sv``), but the sign-off's count does not read that check.
+
+``make mutant-proofs`` now also runs a bank side (``tests/mutants/bank_side.sv``): one table's ``write_event``
+register and its write clock gate, wired as in ``ed_bank``, against a renamed copy with the mutant. The miter
+compares the memory's writes, a rising write clock with the write enable high as it stood before the edge, in
+every step of a free core clock, from a start of zeros, with ``scan_en`` at 0. Address and data reach the memory
+from registers that the mutant does not touch, and the memory model changes only on such a write, so equal
+writes keep its contents, and so every output of the bank, equal. The ICG is modelled by its Liberty function
+(``latch_posedge_precontrol``, the gated clock being CLK and the enable latched while CLK is low). The target
+also runs two bad cases and fails unless both are told apart: the enable stuck at 0, and the gate enabled a cycle
+early, by the request before ``write_event``.
+
+============================================ ============================= ================== ======
+Run                                          Assumptions                   Result             Time
+============================================ ============================= ================== ======
+5, the interval write gate's enable at 1     ``scan_en`` 0, zeros at start equal (PASS)       0.7 s
+bad case: the enable stuck at 0              the same                      differ at step 3   0.9 s
+bad case: the gate enabled a cycle early     the same                      differ at step 3   0.8 s
+============================================ ============================= ================== ======
+
+A bounded run by hand (sby bmc, smtbmc with Yices, depth 7, not kept) tied the argument to the memory model
+itself: two ``fakeregfile_64x64`` models, both starting at zero, one written on the gated clock with
+the gate's enable free to open in any extra cycle and one on the plain clock, with the same write enable,
+address and data, read the same data at every step, and a cover run reached a written word read back at step 5.
+A PDR run of the whole ``ed_bank`` against its mutant, with both memories, gave no answer in 5 minutes and was
+stopped.
+
+The proof holds in functional mode only. In scan shift the design's gate is closed, while the mutant's stays
+open and the memory takes a write whenever the shifted ``write_event`` bit is 1. The bin valid bits, which the
+core reset clears, mask such a word until the bin is written again, and the bench runs no scan. The sign-off's
+count still holds mutant 5 as a survivor, since it does not read the project's proofs.

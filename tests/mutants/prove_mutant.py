@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a mutant of a side of the lane equal to the design at every output of that side, or show it is not."""
+"""Prove a mutant of a side of the lane or block equal to the design at every output of that side, or show it isn't."""
 
 import argparse
 import pathlib
@@ -12,7 +12,9 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 # The FIFO side (clock muxes, reset synchronizers and input FIFO) is proved with PDR from a start of zeros. The
 # search side (the search and hypothesis unit 6) is proved by k-induction with the miter's invariants, from any
-# start, and its depth of 10 steps lets the base case reach the bad cases' differences behind the reset.
+# start, and its depth of 10 steps lets the base case reach the bad cases' differences behind the reset. The bank
+# side (one histogram table's write enable and write clock gate) is proved with PDR from a start of zeros, at the
+# memory's writes, since the memory's contents change only there.
 SIDES = {
     "fifo": {
         "rtl": ["ed_clock_mux.sv", "ed_reset_sync.sv", "ed_sync.sv", "ed_fifo.sv"],
@@ -33,6 +35,16 @@ SIDES = {
         "engine": "smtbmc yices",
         "depth": 10,
         "start": "setundef -zero",
+    },
+    "bank": {
+        "rtl": ["ed_memory_clock_gate.sv"],
+        "shared": [],
+        "modules": r"\b(ed_memory_clock_gate|bank_side)\b",
+        "side": "bank_side.sv",
+        "miter": "bank_miter",
+        "engine": "abc pdr",
+        "depth": None,
+        "start": "setundef -zero -init",
     },
 }
 
@@ -87,6 +99,18 @@ def tally_stuck(sources):
                                                "tally[k-1] = 1'b1;")
 
 
+def write_gate_enable(value):
+    def mutate(sources):
+        local_variant(sources, "ed_memory_clock_gate.sv", "ed_memory_clock_gate_mutant", "u_write_clock_gate",
+                      ".ENA  (gate_enable)", f".ENA  (1'b{value})")
+    return mutate
+
+
+def write_gate_early(sources):
+    sources["bank_side.sv"] = replace_once(sources["bank_side.sv"], ".enable    (write_event),",
+                                           ".enable    (write_request),")
+
+
 # name: side, mutation, whether the specification's functional rules are assumed, and what the mutant check called it
 MUTANTS = {
     "overflow_sync_reset": ("fifo", overflow_sync_reset, True,
@@ -102,6 +126,13 @@ MUTANTS = {
                          "'!search_restart' stuck at 0 in the logic of g_unit[6].u_hypothesis.decode_enable"),
     "unit_tally_stuck": ("search", tally_stuck, True,
                          "'left[k-1] | right[k-1]' stuck at 1 in every call in g_unit[6].u_hypothesis.reseed"),
+    "memory_write_gate_open": ("bank", write_gate_enable(1), True,
+                               "u_bank_3.u_interval_write_clock_gate.gate_enable stuck at 1 at pin ENA of "
+                               "u_bank_3.u_interval_write_clock_gate.u_icg"),
+    "memory_write_gate_closed": ("bank", write_gate_enable(0), True,
+                                 "gate_enable stuck at 0 at pin ENA of a table's write clock gate"),
+    "memory_write_gate_early": ("bank", write_gate_early, True,
+                                "a table's write clock gate enabled a cycle early, by the request before write_event"),
 }
 
 
@@ -139,7 +170,7 @@ def main():
     define = "-D SPEC_RULES " if rules else ""
     (work / "cells.sv").write_text((HERE / "cells.sv").read_text())
     (work / f"{miter}.sv").write_text((HERE / f"{miter}.sv").read_text())
-    if side_name == "fifo":
+    if side_name in ("fifo", "bank"):
         read = (f"read_verilog -sv cells.sv {design_files} {mutant_files}\n"
                 f"read_verilog -sv -formal {define}{miter}.sv")
     else:
@@ -169,9 +200,12 @@ mutant
 """)
 
     print(f"{args.mutant}: {change}")
-    print(f"  assumptions: {'functional mode and the reset rules' if rules else 'none (any inputs, test mode too)'}"
-          if side_name == "fifo" else
-          f"  assumptions: functional mode (scan_en at 0), any start, reset over the first two core edges")
+    if side_name == "fifo":
+        print(f"  assumptions: {'functional mode and the reset rules' if rules else 'none (any inputs, test mode too)'}")
+    elif side_name == "bank":
+        print("  assumptions: functional mode (scan_en at 0), any core clock and write requests, a start of zeros")
+    else:
+        print("  assumptions: functional mode (scan_en at 0), any start, reset over the first two core edges")
     run = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
     (work / "sby.log").write_text(run.stdout + run.stderr)
     status = re.findall(r"DONE \((\w+), rc=\d+\)", run.stdout)
