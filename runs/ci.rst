@@ -94,3 +94,41 @@ audit took 1,695 s. The benches ended 11 and 19 minutes in. Commit 8cf1511 took 
 The run's length follows the single-threaded audit on the routed block, which grew from 1,340 s (release 1.1)
 to 1,510 s and 1,695 s with the new block's 4,833 hold buffers and the machine's load; CI stays over its
 30-minute aim.
+
+Release 1.2: a third attempt, on a new machine
+----------------------------------------------
+
+The build machine was replaced by one of the same size (15 cores, 47 GB) on Debian 13. Commit 681f016 ran both
+benches and the lane's and layout branch's checks at the lowest priority (``renice --priority 19`` in their
+recipes), so that the block's layout and its single-threaded constraint audit would not share cores with them.
+A fresh clone of the same tree passed with exit 0, but in 43 minutes 58 seconds, with 107 GB free at the start
+and 6.2 GB in its checkout at the end::
+
+  free space in /var/cache/girona-ed/ci18: 107 GB
+  PASS  mutants      2 of 2 items passed, 1178 s
+  PASS  constrained  19 of 19 items passed, 2127 s
+  real	43m58.115s
+  exit 0
+
+============================================ ============ ============
+Point in the run                             3db1821      681f016
+============================================ ============ ============
+Lane routed                                  1 min 33 s   2 min 14 s
+Block routed                                 5 min 22 s   7 min 31 s
+Release 1.1's block routed                   5 min 47 s   8 min 9 s
+Benches ended, lane and block                9 and 17 min 15.5 and 19.7 min
+Block's gates, from their start              25 min 11 s  35 min 31 s
+Whole run                                    31 min 11 s  43 min 58 s
+============================================ ============ ============
+
+The benches, though they ran last, ended well ahead of the block's gates. The block's constraint audit took
+25.6 minutes in the functional mode and 29.3 minutes in shift mode once started, against 26.2 and 30.5 minutes in
+the loaded whole sign-off of the same layout on this machine (the clean checkout in `Release 1.2 <release-1.2.rst>`_),
+so the audit is not slowed by the load beside it, and the lower priority gained nothing. The audits also started
+3 minutes after the block's timing runs had ended, queued at 4 jobs behind the grid and routing checks. Commit
+2779e46 took CI back to 3db1821's branches.
+
+On this machine, then, the block is routed 7 to 8 minutes in, the sign-off's own extraction and timing runs take
+3 minutes more, and the audit in shift mode takes 29 minutes, so CI cannot end within 30 minutes while it runs the
+constraint audit on the routed block. Three attempts (3db1821, a1b9f85 and 681f016) have missed the aim, and it
+stays open with its best figure, 31 minutes 11 seconds on 3db1821 on the earlier machine.

@@ -104,3 +104,40 @@ gates left open, and the sign-off's count does not read it. The sign-off's rule 
 survivor 90. The lane's RTL check, in every run of it here, notes that 128 of its 15,365 compare points (the
 hypothesis units' ``group_errors`` registers) rest on 20,000 random cycles rather than a proof; ``make equiv``
 proves the lane's netlist equal to its RTL in full.
+
+Release 1.2 again, on a new build machine
+-----------------------------------------
+
+The build machine was replaced by one of the same size (15 cores, 47 GB, Debian 13), with sign-off version 1.6d,
+and the build folder started empty. A fresh clone of commit 4a3d52d, whose design, flow and checks are those of
+b9af714 (the commits between change records and CI's branches, which were taken back), ran plain ``make signoff``
+with an empty HOME and the locked limits beside it. It ended with exit 0 after 1 hour 24 minutes 31 seconds::
+
+  SIGNOFF PASS ed_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 207 s
+  PASS  constrained  19 of 19 items passed, 2026 s
+  PASS  drc          3 of 3 items passed, 2851 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS girona_ed: 31 passed; not applicable: antenna, rebuilt, faults
+  real	84m30.671s
+  exit 0
+
+The block's GDS (sha256 87515025...) and the lane's (68b1a572...) equal those above. Every sign-off figure
+equals the release run's (block setup +35.9 ps, hold +10.1 ps, power 135.48 mW, drop 0.72%, 30,049 synthesized
+cells, mutants 29 of 30 and 20 of 20), and every one of the project's own checks passed with the figures of the
+table above and rejected its bad cases. The block's constraint audit ran 26.2 minutes in the functional mode and
+30.5 minutes in shift mode, and the block's whole sign-off took 48 minutes.
+
+``signoff run --release`` then passed on both levels in the same clone, the lane's in 15 minutes 55 seconds and
+the block's in 45 minutes 46 seconds, and ``make handoff`` gathered the 40 hand-off views in 56 seconds::
+
+  SIGNOFF PASS ed_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 201 s
+  PASS  drc          3 of 3 items passed, 2733 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS girona_ed: 31 passed; not applicable: antenna, rebuilt, faults
+
+Not in that run: the bank side's mutant proof (commit e795d4a), which came later and passed with its two bad
+cases in ``make mutant-proofs`` (`Mutant survivors <mutants.rst>`_).

@@ -21,8 +21,11 @@ finished block, equivalence with the new RTL, the power goal, both die-area goal
 [runs/signoff.csv](runs/signoff.csv) among them), then every one of the project's own checks, each rejecting its
 bad cases. `signoff run --release` then printed SIGNOFF PASS on both levels, and `make handoff` gathered the
 hand-off views ([runs/release-1.2.rst](runs/release-1.2.rst)). The lane's netlist, GDS and views are release
-1.0's byte for byte, and the block's GDS equals R13's. Commits after b9af714 change only records and this
-README, but for a change of CI's branches that was tried and taken back (commits a1b9f85 and 8cf1511).
+1.0's byte for byte, and the block's GDS equals R13's. On a new build machine of the same size, a fresh clone of
+commit 4a3d52d (the design, flow and checks of b9af714) ran `make signoff` again with exit 0 in 1 hour 24 minutes,
+with the same verdicts and figures and the same GDS of both levels, and `signoff run --release` passed on both
+levels again (sign-off version 1.6d). Commits after b9af714 change records, this README, the mutant proofs (the
+block's mutant 5, commit e795d4a) and, in two changes that were tried and taken back, CI's branches.
 
 **Release 1.1 is commit c3ee093** ([runs/release-1.1.rst](runs/release-1.1.rst)) and **release 1.0 is commit
 afb9a1d** ([runs/release.rst](runs/release.rst)); make rebuilds both blocks from this checkout and `make
@@ -76,7 +79,9 @@ event-to-write latency and exact counting of the histogram banks, the memory clo
 GLOBAL_COMMAND in the bench against release 1.0's register block and the reset trials around it, the mutant
 proofs, the scan shift through every chain of both levels, the skew script with each memory's lead, flat timing
 across the hierarchy in both modes at SS and FF, and equivalence of both levels' last netlists to the RTL. Each
-is seen to fail on a bad case, and all passed on R13 and on the clean checkout of b9af714.
+is seen to fail on a bad case, and all passed on R13 and on the clean checkouts of b9af714 and 4a3d52d. The
+mutant proof of the block's bank side, added since, passed with both its bad cases in `make mutant-proofs` on
+commit e795d4a.
 
 What is open:
 - The block holds 4,833 hold buffers, against 3,515 in release 1.1. The tree builder, with the memories' clock
@@ -84,8 +89,10 @@ What is open:
   lane-to-register-block paths (1,935 buffers in front of u_regs, against 533). The lead itself removed the 57
   buffers at memory inputs ([runs/release-1.2-layout.rst](runs/release-1.2-layout.rst)).
 - The block's mutant check counts one survivor, mutant 5: bank 3's interval write gate left open, which writes
-  nothing and changes only power. `make memory-activity` rejects gates left open, but the sign-off's count does
-  not read it; the locked bench cannot see power.
+  nothing and changes only power. `make mutant-proofs` proves that the memory's writes are unchanged in
+  functional mode, and `make memory-activity` rejects gates left open, but the sign-off's count reads neither;
+  the locked bench cannot see power. In scan shift the open gate lets the memory take writes that the design's
+  closed gate blocks, which the bin valid bits mask after the core reset (runs/mutants.rst).
 - The block's power at full memory activity (an event on every lane in every cycle) is computed, not measured:
   about 266 mW from the memories' Liberty figures, up to 290 mW if every memory data pin also toggled in every
   cycle; release 1.1's 1.93% drop is its bound (doc/integration.rst).
@@ -110,9 +117,12 @@ What is open:
   the sign-off notes that gate simulation and mutants slow down.
 - The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
   symbols, which no port shows (runs/mutants.rst).
-- CI passed in 31 minutes 11 seconds on commit 3db1821, over its 30-minute aim: the block's constraint audit
-  takes 25 minutes once the block is routed. Starting the block's gates before release 1.1 is built and running
-  the old releases at a lower priority did not help (34 minutes 50 seconds) and was taken back (runs/ci.rst).
+- CI misses its 30-minute aim after three attempts. Its best time is 31 minutes 11 seconds (commit 3db1821, on
+  the earlier build machine). On the present machine a trial took 43 minutes 58 seconds: the block is routed
+  7.5 minutes in, and the sign-off's constraint audit of the routed block starts 14.5 minutes in and runs 26 and
+  29 minutes in its two modes, each in one thread.
+  Starting the block's gates before release 1.1 is built (34 minutes 50 seconds) and running every other branch
+  at the lowest priority (43 minutes 58 seconds) did not shorten it, and both were taken back (runs/ci.rst).
 - Lane mutants 1, 5 and 8 stand as survivors in the sign-off's count although each is answered
   (runs/mutants.rst): mutant 1 by `+test=long_handover`, a run too long for the sign-off's bench, and mutants 5
   and 8 by `make mutant-proofs`. The check does not read those proofs.
@@ -147,12 +157,13 @@ signoff` builds it too.
 `make signoff` runs the sign-off with `SIGNOFF_CORES` jobs, by default the machine's cores up to 10, and the
 layout with `THREADS` threads (8). At these defaults a clean checkout of release 1.1 took from 1 hour 17 minutes
 (commit c3ee093, its last 19 minutes beside another sign-off run, runs/release-1.1.rst) to 2 hours 8 minutes
-(commit a3f57e6) on this machine (15 cores, 47 GB). At 4 jobs, release 1.0's default, release 1.0 took 130
-minutes, and at 10 jobs 66 minutes (runs/release.rst). Nearly all of the time goes to the whole sign-offs: on
-release 1.2's layout R13 at 10 jobs the lane's took 9 minutes and the block's 40, most of it the block's
-constraint audit, the mutant check and the design-rule deck. It runs faster with more jobs where memory allows,
-and in a build folder that already holds the layout, since make redoes a stage only when the content of its
-inputs changes.
+(commit a3f57e6) on a machine of 15 cores and 47 GB, and a clean checkout of release 1.2 from 1 hour 17 minutes
+(commit b9af714) to 1 hour 24 minutes (commit 4a3d52d, on the present machine of the same size). At 4 jobs,
+release 1.0's default, release 1.0 took 130 minutes, and at 10 jobs 66 minutes (runs/release.rst). Nearly all of
+the time goes to the whole sign-offs: on release 1.2's layout R13 at 10 jobs the lane's took 9 to 16 minutes and
+the block's 40 to 48, most of it the block's constraint audit, the mutant check and the design-rule deck. It
+runs faster with more jobs where memory allows, and in a build folder that already holds the layout, since make
+redoes a stage only when the content of its inputs changes.
 
 `make ci` is what `.ci/run` calls, once it has found at least 8 GB free for the build. It runs, side by side,
 `signoff run --only lock,design,bench,coverage,mutants` on the lane (3 cores) and on the block (4 cores), and
@@ -164,7 +175,9 @@ the routed levels, both releases' hashes, the skew script with each memory's lea
 each also against its bad cases. CI fails if any of these fails. A trial of `.ci/run` from a fresh clone of
 commit 3db1821 with an empty HOME passed (exit 0) in 31 minutes 11 seconds and wrote at most 6.4 GB: 1 minute 11
 seconds over the 30-minute aim, which the block's constraint audit (25 minutes after the block is routed) sets.
-Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35 seconds ([runs/ci.rst](runs/ci.rst)).
+On the present machine a trial of the same branches at different priorities (commit 681f016) passed in 43
+minutes 58 seconds, its audit alone 29 minutes. Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35
+seconds ([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
