@@ -125,8 +125,9 @@ with an empty HOME and the locked limits beside it. It ended with exit 0 after 1
 
 The block's GDS (sha256 87515025...) and the lane's (68b1a572...) equal those above. Every sign-off figure
 equals the release run's (block setup +35.9 ps, hold +10.1 ps, power 135.48 mW, drop 0.72%, 30,049 synthesized
-cells, mutants 29 of 30 and 20 of 20), and every one of the project's own checks passed with the figures of the
-table above and rejected its bad cases. The block's constraint audit ran 26.2 minutes in the functional mode and
+cells, mutants 29 of 30 and 20 of 20), and every one of the project's own checks passed and rejected its bad
+cases. The figures that the patched-register, memory timing, memory activity and event latency checks printed
+equal those of the table above; the skew and flat timing reports were not compared figure by figure. The block's constraint audit ran 26.2 minutes in the functional mode and
 30.5 minutes in shift mode, and the block's whole sign-off took 48 minutes.
 
 ``signoff run --release`` then passed on both levels in the same clone, the lane's in 15 minutes 55 seconds and
