@@ -132,3 +132,17 @@ On this machine, then, the block is routed 7 to 8 minutes in, the sign-off's own
 3 minutes more, and the audit in shift mode takes 29 minutes, so CI cannot end within 30 minutes while it runs the
 constraint audit on the routed block. Three attempts (3db1821, a1b9f85 and 681f016) have missed the aim, and it
 stays open with its best figure, 31 minutes 11 seconds on 3db1821 on the earlier machine.
+
+A trial of commit fc0c7fe, with CI's branches as on 3db1821, passed with exit 0 in 42 minutes 14 seconds on the
+same machine (106 GB free at the start, 6.2 GB in its checkout at the end)::
+
+  free space in /var/cache/girona-ed/ci19: 106 GB
+  PASS  mutants      2 of 2 items passed, 1307 s
+  PASS  constrained  19 of 19 items passed, 1973 s
+  real	42m13.851s
+  exit 0
+
+The lane was routed 2 minutes 10 seconds in and the block 8 minutes 26 seconds in. The block's timing runs ended
+12 minutes 20 seconds in, and its audits started 15 minutes 7 seconds in and ran 22.8 minutes in the functional
+mode and 27.0 minutes in shift mode. The benches ended 13.8 and 21.8 minutes in. This is CI's time on the present
+machine, 12 minutes 14 seconds over its aim.

@@ -118,11 +118,11 @@ What is open:
 - The corners run kills mutants 104 and 110 only when a bubble meets the gearbox at a fill of 96 or 112
   symbols, which no port shows (runs/mutants.rst).
 - CI misses its 30-minute aim after three attempts. Its best time is 31 minutes 11 seconds (commit 3db1821, on
-  the earlier build machine). On the present machine a trial took 43 minutes 58 seconds: the block is routed
-  7.5 minutes in, and the sign-off's constraint audit of the routed block starts 14.5 minutes in and runs 26 and
-  29 minutes in its two modes, each in one thread.
-  Starting the block's gates before release 1.1 is built (34 minutes 50 seconds) and running every other branch
-  at the lowest priority (43 minutes 58 seconds) did not shorten it, and both were taken back (runs/ci.rst).
+  the earlier build machine). On the present machine commit fc0c7fe took 42 minutes 14 seconds: the block is
+  routed 8.5 minutes in, and the sign-off's constraint audit of the routed block starts 15 minutes in and runs
+  23 and 27 minutes in its two modes, each in one thread. Starting the block's gates before release 1.1 is built
+  (34 minutes 50 seconds) and running every other branch at the lowest priority (43 minutes 58 seconds) did not
+  shorten it, and both were taken back (runs/ci.rst).
 - Lane mutants 1, 5 and 8 stand as survivors in the sign-off's count although each is answered
   (runs/mutants.rst): mutant 1 by `+test=long_handover`, a run too long for the sign-off's bench, and mutants 5
   and 8 by `make mutant-proofs`. The check does not read those proofs.
@@ -175,9 +175,9 @@ the routed levels, both releases' hashes, the skew script with each memory's lea
 each also against its bad cases. CI fails if any of these fails. A trial of `.ci/run` from a fresh clone of
 commit 3db1821 with an empty HOME passed (exit 0) in 31 minutes 11 seconds and wrote at most 6.4 GB: 1 minute 11
 seconds over the 30-minute aim, which the block's constraint audit (25 minutes after the block is routed) sets.
-On the present machine a trial of the same branches at different priorities (commit 681f016) passed in 43
-minutes 58 seconds, its audit alone 29 minutes. Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35
-seconds ([runs/ci.rst](runs/ci.rst)).
+On the present machine a trial of commit fc0c7fe, with the same branches, passed in 42 minutes 14 seconds, its
+audit alone 27 minutes. Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35 seconds
+([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
