@@ -54,9 +54,14 @@ $(call stage,$(1),1_synth,tools/synth.tcl designs/$(1).json constraints/$(call l
 endef
 
 # layout stages, each reading the file of the one before
-layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl constraints/$(call level_name,$(1))_func.sdc
-lane_views = $(BUILD)/ed_lane/ed_lane.lef $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/ed_lane/ed_lane_$(corner)_$(mode).lib))
-level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(lane_views) flow/spare_cells.tcl)
+# Every stage after the floorplan reads the constraints of both modes, so both count as its inputs.
+layout_common = flow/settings.tcl tools/layout_hooks.tcl flow/$(call level_name,$(1)).tcl \
+  $(foreach mode,func shift,constraints/$(call level_name,$(1))_$(mode).sdc)
+# the lane under a block: this release's, or release 1.0's for a block under a release's folder
+lane_level = $(if $(filter release-%,$(1)),release-1.0/ed_lane,ed_lane)
+lane_views = $(BUILD)/$(call lane_level,$(1))/ed_lane.lef \
+  $(foreach corner,SS FF,$(foreach mode,func shift,$(BUILD)/$(call lane_level,$(1))/ed_lane_$(corner)_$(mode).lib))
+level_inputs = $(layout_common) $(if $(filter girona_ed,$(call level_name,$(1))),$(call lane_views,$(1)) flow/spare_cells.tcl)
 layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
 # The block of this release gets spare cells in its placement (release 1.1's came with its patch), and the tree
@@ -90,24 +95,28 @@ endef
 
 # fill, GDS, extraction and the resolved constraints, from the stage that the second argument names
 define finish
-$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(call level_name,$(1))),$(BUILD)/ed_lane/6_final.gds),\
+$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(call level_name,$(1))),$(BUILD)/$(call lane_level,$(1))/6_final.gds),\
   $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_func.sdc $(BUILD)/$(1)/6_final_shift.sdc,\
   $(if $(filter-out 5_3_eco,$(2)),FINISH_FROM=$(2) )$(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
 
 # Earlier releases of the block, which make rebuilds under their own folders: release 1.0's block from its design
 # file, and release 1.1's as a functional patch on release 1.0's routed and repaired block before fill, from release
-# 1.1's register block. The block of this release is laid out anew from its own synthesis. The lane is common to
-# all three.
+# 1.1's register block. The block of this release is laid out anew from its own synthesis. Releases 1.0 and 1.1
+# keep release 1.0's lane, which make builds from its own design file in release-1.0/ed_lane; release 1.1's folder
+# refers to it.
 RELEASE_1_0 := release-1.0/girona_ed
 RELEASE_1_1 := release-1.1/girona_ed
+RELEASE_LANE := release-1.0/ed_lane
 ECO_REGISTERS := u_regs\.cmd_(snapshot|clear)\[[0-7]\].*
 
-$(BUILD)/release-1.0/ed_lane $(BUILD)/release-1.1/ed_lane:
-	@mkdir -p $(@D)
-	@ln -sfn ../ed_lane $@
+# A build folder from before release 1.0's lane had a folder of its own holds a link there to this release's lane.
+$(shell [ -L $(BUILD)/$(RELEASE_LANE) ] && rm $(BUILD)/$(RELEASE_LANE))
 
-$(BUILD)/$(RELEASE_1_0)/1_synth.v: | $(BUILD)/release-1.0/ed_lane
+$(BUILD)/release-1.1/ed_lane:
+	@mkdir -p $(@D)
+	@ln -sfn ../$(RELEASE_LANE) $@
+
 $(BUILD)/$(RELEASE_1_1)/1_synth.v: | $(BUILD)/release-1.1/ed_lane
 
 $(eval $(call stage,$(RELEASE_1_1),5_4_patch,flow/functional_eco.py $(BUILD)/$(RELEASE_1_1)/1_synth.v $(BUILD)/$(RELEASE_1_0)/1_synth.v,\
@@ -116,7 +125,7 @@ $(eval $(call stage,$(RELEASE_1_1),5_4_patch,flow/functional_eco.py $(BUILD)/$(R
     --registers "$(ECO_REGISTERS)" --out $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl > $(BUILD)/$(RELEASE_1_1)/logs/5_4_patch.log 2>&1,\
   $(BUILD)/$(RELEASE_1_1)/logs/5_4_patch.log))
 
-$(eval $(call stage,$(RELEASE_1_1),5_4_functional_eco,flow/functional_eco.tcl $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(call level_inputs,girona_ed),\
+$(eval $(call stage,$(RELEASE_1_1),5_4_functional_eco,flow/functional_eco.tcl $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(call level_inputs,$(RELEASE_1_1)),\
   $(BUILD)/$(RELEASE_1_1)/5_4_functional_eco.odb,\
   cp $(BUILD)/$(RELEASE_1_0)/5_3_eco.odb $(BUILD)/$(RELEASE_1_1)/5_3_eco.odb && ECO_PATCH=$(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl $(call layout_command,$(RELEASE_1_1),functional_eco,5_4_functional_eco),\
   $(BUILD)/$(RELEASE_1_1)/logs/5_4_functional_eco.log))
@@ -124,24 +133,26 @@ $(eval $(call stage,$(RELEASE_1_1),5_4_functional_eco,flow/functional_eco.tcl $(
 # abstract, pin order and Liberty views of a level, one corner and one mode a session
 view_corners := SS TT FF
 view_modes := func shift
-abstract_command = CORNER=$(2) MODE=$(3) LEVEL=$(1) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2)_$(3).log 2>&1
+abstract_command = CORNER=$(2) MODE=$(3) $(call level_root,$(1))LEVEL=$(call level_name,$(1)) $(PNR) $(PNR_OPTIONS) flow/abstract.tcl \
+  > $(BUILD)/$(1)/logs/abstract_$(2)_$(3).log 2>&1
 # the top's views at TT also read the lanes' TT views, which its layout does not
-abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1)_shift.sdc $(call level_inputs,$(1)) \
-  $(if $(filter girona_ed,$(1)),$(foreach mode,$(view_modes),$(BUILD)/ed_lane/ed_lane_TT_$(mode).lib))
-level_views = $(foreach corner,$(view_corners),$(foreach mode,$(view_modes),$(BUILD)/$(1)/$(1)_$(corner)_$(mode).lib))
+abstract_inputs = flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call level_inputs,$(1)) \
+  $(if $(filter girona_ed,$(call level_name,$(1))),$(foreach mode,$(view_modes),$(BUILD)/$(call lane_level,$(1))/ed_lane_TT_$(mode).lib))
+level_views = $(foreach corner,$(view_corners),$(foreach mode,$(view_modes),$(BUILD)/$(1)/$(call level_name,$(1))_$(corner)_$(mode).lib))
 
 define abstract
 $(call stage,$(1),abstract_SS_func,$(call abstract_inputs,$(1)),\
-  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS_func.lib $(BUILD)/$(1)/$(1)_pins.txt,$(call abstract_command,$(1),SS,func),$(BUILD)/$(1)/logs/abstract_SS_func.log)
+  $(BUILD)/$(1)/$(call level_name,$(1)).lef $(BUILD)/$(1)/$(call level_name,$(1))_SS_func.lib $(BUILD)/$(1)/$(call level_name,$(1))_pins.txt,\
+  $(call abstract_command,$(1),SS,func),$(BUILD)/$(1)/logs/abstract_SS_func.log)
 $(foreach view,TT_func FF_func SS_shift TT_shift FF_shift,
 $(call stage,$(1),abstract_$(view),$(call abstract_inputs,$(1)),\
-  $(BUILD)/$(1)/$(1)_$(view).lib,$(call abstract_command,$(1),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))),$(BUILD)/$(1)/logs/abstract_$(view).log))
+  $(BUILD)/$(1)/$(call level_name,$(1))_$(view).lib,$(call abstract_command,$(1),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))),$(BUILD)/$(1)/logs/abstract_$(view).log))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call abstract,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_LANE),$(eval $(call abstract,$(level))))
 
-$(foreach level,$(LEVELS) $(RELEASE_1_0) $(RELEASE_1_1),$(eval $(call synthesis,$(level))))
-$(foreach level,$(LEVELS) $(RELEASE_1_0),$(eval $(call layout,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0) $(RELEASE_1_1),$(eval $(call synthesis,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0),$(eval $(call layout,$(level))))
 $(eval $(call finish,$(RELEASE_1_1),5_4_functional_eco))
 
 # stage targets by level
@@ -157,8 +168,10 @@ release-1.1-synth: $(BUILD)/$(RELEASE_1_1)/1_synth.v
 release-1.1-eco: $(BUILD)/$(RELEASE_1_1)/5_4_functional_eco.odb
 release-1.1-final: $(BUILD)/$(RELEASE_1_1)/6_final.odb
 
-# the blocks of releases 1.0 and 1.1
-releases: release-1.0-final release-1.1-final
+# the blocks of releases 1.0 and 1.1, and release 1.0's lane with its views
+.PHONY: release-lane
+release-lane: $(BUILD)/$(RELEASE_LANE)/6_final.odb $(call level_views,$(RELEASE_LANE))
+releases: release-lane release-1.0-final release-1.1-final
 
 $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
   $(level)-abstract: $(call level_views,$(level))))
@@ -327,6 +340,7 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).def $(1).v $(1)_all_c
     $(foreach corner,$(view_corners),$(1)_$(corner)_$(mode).lib $(1)_$(mode)_$(corner).sdc)))
 
 # The kit's extraction rules have one corner, so one SPEF serves every timing corner.
+
 handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
@@ -349,13 +363,13 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
 	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"
 
-# releases 1.0 and 1.1 as make rebuilds them, and the lane, which every release keeps, against their hashes; the
-# block of this release must differ from both, which is also the check's own bad case
+# releases 1.0 and 1.1 as make rebuilds them, with release 1.0's lane, against their hashes; the block of this
+# release must differ from both, which is also the check's own bad case
 RELEASE_1_0_HASHES := runs/release-1.0.sha256
 RELEASE_1_1_HASHES := runs/release-1.1.sha256
 release_1_0_views = $(addprefix $(BUILD)/$(RELEASE_1_0)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef) \
-  $(addprefix $(BUILD)/ed_lane/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef ed_lane.lef ed_lane_pins.txt) \
-  $(call level_views,ed_lane)
+  $(addprefix $(BUILD)/$(RELEASE_LANE)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef ed_lane.lef ed_lane_pins.txt) \
+  $(call level_views,$(RELEASE_LANE))
 release_1_1_views = $(addprefix $(BUILD)/$(RELEASE_1_1)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef)
 
 release-1.0-hashes: $(release_1_0_views)
@@ -459,9 +473,11 @@ memory_activity = python3 scripts/memory_activity.py --sim "$(SIM)" --out $(BUIL
 memory-activity:
 	@status=0; \
 	$(memory_activity) || status=1; \
-	$(memory_activity) --swap tests/cases/memory_gate_late_enable.sv --expect late-enable | tail -n 1 || status=1; \
-	$(memory_activity) --swap tests/cases/memory_gate_open.sv --expect open-gate | tail -n 1 || status=1; \
-	exit $$status
+	for case in late_enable:late-enable open:open-gate; do \
+	  log=$(BUILD)/memory_activity/bad_case_$${case%%:*}.log; mkdir -p $(BUILD)/memory_activity; \
+	  $(memory_activity) --swap tests/cases/memory_gate_$${case%%:*}.sv --expect $${case#*:} > $$log 2>&1 || status=1; \
+	  tail -n 1 $$log; \
+	done; exit $$status
 
 # sequential proofs that surviving mutants change no output of the lane's FIFO side or search side under the
 # specification's rules, nor any write of a memory on the block's bank side in functional mode, and the proofs'

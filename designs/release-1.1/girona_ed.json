@@ -6,7 +6,7 @@
     "rtl/release-1.1/ed_bank.sv",
     "rtl/ed_bridge.sv",
     "rtl/ed_capture.sv",
-    "rtl/ed_checker.sv",
+    "rtl/release-1.0/ed_checker.sv",
     "rtl/ed_clock_gate.sv",
     "rtl/ed_clock_mux.sv",
     "rtl/ed_fifo.sv",
@@ -18,7 +18,7 @@
     "rtl/ed_regs.sv",
     "rtl/ed_reset_sync.sv",
     "rtl/release-1.1/ed_ring.sv",
-    "rtl/ed_search.sv",
+    "rtl/release-1.0/ed_search.sv",
     "rtl/ed_stream.sv",
     "rtl/ed_sync.sv",
     "rtl/ed_tracker.sv",
