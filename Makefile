@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check memory-timing all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check memory-timing all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command lane-rules mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -207,7 +207,7 @@ signoff: layout releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ed_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/girona_ed.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in release-check eco-timing memory-timing check-floorplan check-vt xprop event-latency memory-activity global-command mutant-proofs scan-flush skew flat-timing equiv; do \
+	for check in release-check eco-timing memory-timing check-floorplan check-vt xprop event-latency memory-activity global-command lane-rules mutant-proofs scan-flush skew flat-timing equiv; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final || status=1; \
 	done; exit $$status
 
@@ -502,6 +502,12 @@ mutant-proofs:
 # register block, at the snapshot of their first global write
 global-command:
 	@python3 scripts/global_command.py --sim "$(SIM)" --release rtl/release-1.0/ed_regs.sv --out $(BUILD)/global_command
+
+# the bench's runs for three of the lane's rules, which pass on the RTL and must fail with release 1.0's ed_search
+# or ed_checker: an overflow while unlocked restarts the search, a snapshot and a counter clear in one cycle lose no
+# check word, and LOCK_THRESHOLD is read when the last round ends, with lanes built with NUM_HYPOTHESES = 2
+lane-rules:
+	@python3 scripts/lane_rules.py --sim "$(SIM)" --out $(BUILD)/lane_rules
 
 # SLVT share of each level's layout, and the check's own bad case, which must fail on that share
 check-vt: $(call check_files,def)

@@ -138,10 +138,10 @@ the event gives the lowest cause number. Counts are frozen at the last check
 word before the cause, which is never counted, and a later lock counts on
 from them; only a clear command zeroes them.
 
-After a loss of lock, and after a flush while unlocked, the search starts
-again at round 0 within 16 core cycles, if the lane is enabled. Words in
-between are not searched. A flush while the core domain itself is in reset
-gives no event.
+After a loss of lock, and after a flush or an overflow while unlocked, the
+search starts again at round 0 within 16 core cycles, if the lane is enabled.
+Words in between are not searched. A flush while the core domain itself is
+in reset gives no event.
 
 Events
 ------
@@ -344,7 +344,7 @@ Offset   Name             Type Reset   Fields
   snapshot registers, so the three values always belong to the same set of
   words. They are read at leisure until the next snapshot.
 - A clear-counters command zeroes the three live counters. A check word
-  counted in the clear's cycle is not counted.
+  counted in the clear's cycle is counted after the clear.
 - A write to LANE_CONFIG while locked is a loss of lock with cause 4, and
   the new setting applies to the search that follows. Threshold writes take
   effect at the next window boundary and do not drop lock.

@@ -176,9 +176,10 @@ module ed_checker #(
       bit_error_count <= '0;
       symbol_error_count <= '0;
     end else if (cmd_clear) begin
-      bit_count <= '0;
-      bit_error_count <= '0;
-      symbol_error_count <= '0;
+      // a check word counted in the clear's cycle is the first of the new counts
+      bit_count <= count_valid ? 64'(WordBits) : '0;
+      bit_error_count <= count_valid ? 64'(word_bit_errors) : '0;
+      symbol_error_count <= count_valid ? 64'(word_symbol_errors) : '0;
     end else if (count_valid) begin
       bit_count <= bit_count + 64'(WordBits);
       bit_error_count <= bit_error_count + 64'(word_bit_errors);

@@ -370,9 +370,9 @@ module ed_regs (
   end
 
   // command pulses
-  // LANE_COMMAND gives the snapshot and the counter clear in one cycle: the lane's snapshot takes the counts of that
-  // edge while the clear zeroes them, so a write of 0x3 loses only the word of the clear's cycle. The bank clear and
-  // the restart follow one cycle later. GLOBAL_COMMAND drives the same flops for every lane in its mask, so the
+  // LANE_COMMAND gives the snapshot and the counter clear in one cycle: the lane's snapshot takes the counts from
+  // before that edge's check word, and the clear starts the counts again from that word, so a write of 0x3 loses no
+  // word. The bank clear and the restart follow one cycle later. GLOBAL_COMMAND drives the same flops for every lane in its mask, so the
   // masked lanes see their pulses on one and the same edge.
   always_ff @(posedge clk) begin
     late_lane <= decoded_lane;

@@ -45,10 +45,13 @@ module ed_search
     Locked
   } phase_t;
 
+  // A candidate's key is {ineligible, errors}; only an idle unit's choice is ineligible. below is no part of the
+  // key: it marks the winner of the rounds so far as below LOCK_THRESHOLD.
   typedef struct packed {
     logic        ineligible;
     logic [15:0] errors;
     logic [2:0]  choice;
+    logic        below;
   } candidate_t;
 
   phase_t                       phase;
@@ -120,7 +123,7 @@ module ed_search
 
   assign mask = window_mask(cfg_window_log2);
   assign window_last = word_count == mask;
-  assign winner_exists = !best.ineligible;
+  assign winner_exists = best.below;
   assign winner_unit = 3'(int'(best.choice) % Units);
   assign winner_round = 2'(int'(best.choice) / Units);
   assign winner_here = decided && winner_exists && winner_round == round;
@@ -129,7 +132,15 @@ module ed_search
   assign expired = phase == Post && winner_here && post_drained && !frozen[winner_unit];
   // A loss of lock restarts only a search that is still locked, because a
   // restart command has already restarted it when its loss comes back.
-  assign search_restart = !cfg_enable || restart || flush || lost && phase == Locked || no_winner || expired;
+  // An overflow restarts a search that is not locked, as a flush does: the
+  // dropped word lies at most 14 check words behind the overflow pulse (eight
+  // FIFO words, the gearbox's seven slots and its output word), and a new
+  // search takes a seed word and a window of at least 16 words before its
+  // hand-over word, which so lies behind the dropped word. An overflow once
+  // the phase is Locked reaches the tracker behind the hand-over word, and
+  // is a loss of lock there.
+  assign search_restart = !cfg_enable || restart || flush || overflow && phase != Locked ||
+                          lost && phase == Locked || no_winner || expired;
   assign active = phase != Locked;
   assign take = word_valid && active && !search_restart;
   assign round_seed = take && phase == Seed;
@@ -239,7 +250,7 @@ module ed_search
         if (g * GroupSize + m < Units) begin
           choice = choice_of(ended_round[2], g * GroupSize + m);
           members[m].errors = window_errors[g * GroupSize + m];
-          members[m].ineligible = choice >= 4'd8 || window_errors[g * GroupSize + m] >= cfg_lock_threshold;
+          members[m].ineligible = choice >= 4'd8;
           members[m].choice = choice[2:0];
         end
       end
@@ -247,12 +258,19 @@ module ed_search
     end
   end
 
+  // The fewest errors over the rounds so far win, the lowest choice on a tie,
+  // and LOCK_THRESHOLD is compared with the winner's count alone. The winner
+  // of the last round's stage is the search's, and its below flag holds
+  // through the hand-over.
   always_comb begin
     candidate_t [GroupSize-1:0] finalists;
     finalists = '0;
     finalists[0] = best;
     for (int g = 0; g < Groups; g++) begin
       finalists[g+1] = group_best[g];
+    end
+    for (int f = 0; f < GroupSize; f++) begin
+      finalists[f].below = f <= Groups && !finalists[f].ineligible && finalists[f].errors < cfg_lock_threshold;
     end
     best_next = pick(finalists, lowest(finalists, Groups + 1));
   end
@@ -261,7 +279,7 @@ module ed_search
     if (!rst_n || search_restart) begin
       stage_valid <= 1'b0;
       stage_round <= '0;
-      best <= '{ineligible: 1'b1, errors: 16'hFFFF, choice: 3'd0};
+      best <= '{ineligible: 1'b1, errors: 16'hFFFF, choice: 3'd0, below: 1'b0};
       decided <= 1'b0;
     end else begin
       stage_valid <= round_end[2];

@@ -5,6 +5,12 @@ package ed_model_pkg;
   localparam int CHECK_BITS = 96;
   localparam int NUM_CHOICES = 8;
   localparam int MODEL_HYPOTHESES = 8;
+  // the lanes' NUM_HYPOTHESES in this build of the bench: 8, or the value of the macro LANE_HYPOTHESES
+`ifdef LANE_HYPOTHESES
+  localparam int BUILT_HYPOTHESES = `LANE_HYPOTHESES;
+`else
+  localparam int BUILT_HYPOTHESES = MODEL_HYPOTHESES;
+`endif
 
   localparam bit [1:0] KIND_BIN = 2'd0;
   localparam bit [1:0] KIND_LOCK = 2'd1;
@@ -256,7 +262,6 @@ package ed_model_pkg;
   localparam int ACTION_CONFIG = 3;
   localparam int ACTION_DESYNC = 4;
   localparam int ACTION_SNAPSHOT_CLEAR = 5;
-  localparam int ACTION_SNAPSHOT_CLEAR_IN_WORD = 6;
 
   typedef struct {
     int trigger_word;
@@ -315,9 +320,6 @@ package ed_model_pkg;
     counter_set_t live;
     int last_trigger;
 
-    // a clear in the cycle of a counted word loses that word from the snapshot and from the count
-    bit uncount_next;
-
     // a snapshot taken while words flow holds the counts at one of the words of its window
     counter_set_t snapshot_options[int][$];
     // stream symbols before each option's words, from its first word to its last
@@ -333,7 +335,7 @@ package ed_model_pkg;
     lane_action_t actions[$];
 
     function new();
-      num_hypotheses = MODEL_HYPOTHESES;
+      num_hypotheses = BUILT_HYPOTHESES;
       reset();
     endfunction
 
@@ -363,7 +365,6 @@ package ed_model_pkg;
       missed_handovers = 0;
       searches_without_winner = 0;
       live = '0;
-      uncount_next = 0;
       snapshot_options.delete();
       option_first.delete();
       option_last.delete();
@@ -445,9 +446,11 @@ package ed_model_pkg;
         lose_lock(cause);
         return;
       end
+      // an overflow while unlocked also restarts the search, as a flush does, so that no lock is taken ahead of
+      // the dropped word
       if (cause == CAUSE_OVERFLOW)
         add_event(KIND_OVERFLOW, 0, 0, 0);
-      else if (cause == CAUSE_RESTART || cause == CAUSE_FLUSH)
+      if (cause == CAUSE_RESTART || cause == CAUSE_FLUSH || cause == CAUSE_OVERFLOW)
         restart_search();
     endfunction
 
@@ -537,11 +540,6 @@ package ed_model_pkg;
           take_snapshot(action.config_value);
           clear_counters();
         end
-        ACTION_SNAPSHOT_CLEAR_IN_WORD: begin
-          take_snapshot(action.config_value);
-          clear_counters();
-          uncount_next = 1;
-        end
         ACTION_CONFIG: write_config(action.config_value);
         ACTION_DESYNC: begin
           collect_snapshots(1);
@@ -558,7 +556,7 @@ package ed_model_pkg;
       action.kind = kind;
       action.cause = cause;
       action.config_value = config_value;
-      if (kind == ACTION_SNAPSHOT || kind == ACTION_SNAPSHOT_CLEAR || kind == ACTION_SNAPSHOT_CLEAR_IN_WORD)
+      if (kind == ACTION_SNAPSHOT || kind == ACTION_SNAPSHOT_CLEAR)
         action.config_value = reserve_snapshot();
       if (trigger_word < last_trigger)
         action.trigger_word = last_trigger;
@@ -604,7 +602,7 @@ package ed_model_pkg;
         return 0;
       if (gearbox_symbols != other.gearbox_symbols || actions.size() != other.actions.size())
         return 0;
-      if (restart_open != other.restart_open || skip_words != other.skip_words || uncount_next != other.uncount_next)
+      if (restart_open != other.restart_open || skip_words != other.skip_words)
         return 0;
       if (live != other.live || snapshot_count != other.snapshot_count || events.size() != other.events.size())
         return 0;
@@ -704,8 +702,6 @@ package ed_model_pkg;
         else if (phase != PHASE_IDLE)
           search(levels);
       end
-      if (!locked)
-        uncount_next = 0;
       carry = levels[95:94];
       words++;
     endfunction
@@ -782,10 +778,15 @@ package ed_model_pkg;
         begin_round_zero();
         return;
       end
+      // the winner's round runs again once the design has decided, so words before its seed may be skipped as
+      // after a restart
       if (winner / num_hypotheses != round) begin
         round = winner / num_hypotheses;
         rerun = 1;
         phase = PHASE_SEED;
+        window_count = 0;
+        skip_words = 0;
+        restart_open = 1;
         return;
       end
       phase = PHASE_HANDOVER;
@@ -848,12 +849,9 @@ package ed_model_pkg;
         return;
       end
 
-      if (!uncount_next) begin
-        live.bits += CHECK_BITS;
-        live.bit_errors += bit_errors;
-        live.symbol_errors += symbol_errors;
-      end
-      uncount_next = 0;
+      live.bits += CHECK_BITS;
+      live.bit_errors += bit_errors;
+      live.symbol_errors += symbol_errors;
       unlock_errors += bit_errors;
       unlock_count++;
       if (unlock_count == window_length()) begin

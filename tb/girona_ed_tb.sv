@@ -91,6 +91,18 @@ module girona_ed_tb;
     .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
   );
 
+`ifdef LANE_HYPOTHESES
+  // a build of the bench with lanes of fewer hypothesis units, for the search's rounds
+  defparam dut.u_lane_0.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_1.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_2.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_3.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_4.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_5.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_6.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+  defparam dut.u_lane_7.NUM_HYPOTHESES = `LANE_HYPOTHESES;
+`endif
+
   // inputs set by the bench procedures reach the pins from module code, so that the
   // simulator re-evaluates the logic behind them
   event pins_changed;
@@ -816,11 +828,6 @@ module girona_ed_tb;
           last = first;
         for (int word = first; word <= last; word++) begin
           ed_lane_model branch = word == last ? model : model.copy();
-          if (kind == ACTION_SNAPSHOT_CLEAR) begin
-            ed_lane_model in_word = branch.copy();
-            in_word.schedule(word, ACTION_SNAPSHOT_CLEAR_IN_WORD, cause, value);
-            next.push_back(in_word);
-          end
           branch.schedule(word, kind, cause, value);
           if (then_desync)
             branch.schedule(word, ACTION_DESYNC, 0, 0);
@@ -3242,6 +3249,153 @@ module girona_ed_tb;
             "lane 0: the model did not miss the hand-over of its 65,536-word window");
     endtask
 
+    // A forwarded clock faster than the lane's check rate makes the input FIFO drop a word every few hundred core
+    // cycles. A drop while locked is a loss of lock with cause 2, and a drop while unlocked restarts the search, so
+    // that no lock is taken ahead of a dropped word: an error-free line gives no bin event and counts no error. The
+    // bench does not know which words the FIFO drops, so this run checks the lane's events and counts alone and
+    // leaves the model aside.
+    task test_overflow_search();
+      int kinds [4] = '{0, 0, 0, 0};
+      int overflow_losses = 0;
+      bit [15:0] offsets [3] = '{OFFSET_BIT_COUNT, OFFSET_BIT_ERRORS, OFFSET_SYMBOL_ERRORS};
+      bit [63:0] counts [3];
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      for (int lane = 0; lane < 2; lane++)
+        start_lane(lane, lane[0], 3 + 3 * lane, 2'(lane + 1), 4);
+      start_lanes(8'b0000_0011);
+      for (int lane = 0; lane < 2; lane++)
+        wait_word(lane, lock_word(lane) + 20);
+      // A drop comes every 25 to 170 core cycles. The period steps through the range, so that drops meet the
+      // search in each of its phases.
+      for (int step = 0; step < 9; step++) begin
+        fwd_period_ps[0] = 930 + 6 * step;
+        fwd_period_ps[1] = 933 + 6 * step;
+        wait_core(1500);
+      end
+      stop_lanes(8'b0000_0011);
+      for (int lane = 0; lane < 2; lane++)
+        fwd_period_ps[lane] = LINE_PERIOD_PS + (lane % 3) - 1;
+      wait_core(300);
+      wait_stream_quiet(40);
+      for (int lane = 0; lane < 2; lane++) begin
+        kinds = '{0, 0, 0, 0};
+        overflow_losses = 0;
+        foreach (seen_events[lane][k]) begin
+          kinds[seen_events[lane][k].kind]++;
+          if (seen_events[lane][k].kind == KIND_LOSS && seen_events[lane][k].bin == CAUSE_OVERFLOW)
+            overflow_losses++;
+          if (seen_events[lane][k].kind == KIND_BIN && kinds[KIND_BIN] == 1)
+            fail($sformatf("lane %0d: a bin event at stamp %0d on an error-free line with dropped words", lane,
+                           seen_events[lane][k].stamp));
+        end
+        note($sformatf("lane %0d: %0d locks, %0d losses of lock (%0d to overflows), %0d overflow events, %0d bin events",
+                       lane, kinds[KIND_LOCK], kinds[KIND_LOSS], overflow_losses, kinds[KIND_OVERFLOW], kinds[KIND_BIN]));
+        // the premise: drops came both while locked and while unlocked, and the lane locked again after them
+        check(overflow_losses >= 2 && kinds[KIND_OVERFLOW] >= 2 && kinds[KIND_LOCK] >= 3,
+              $sformatf("lane %0d: too few drops while locked (%0d) or unlocked (%0d), or too few locks (%0d)", lane,
+                        overflow_losses, kinds[KIND_OVERFLOW], kinds[KIND_LOCK]));
+        check(kinds[KIND_BIN] == 0, $sformatf("lane %0d: %0d bin events on an error-free line", lane, kinds[KIND_BIN]));
+        // the counts, read by hand since the model does not follow the dropped words
+        reg_write(lane_address(lane, OFFSET_COMMAND), 32'h1);
+        wait_core(8);
+        for (int k = 0; k < 3; k++) begin
+          bit [31:0] low;
+          bit [31:0] high;
+          reg_read(lane_address(lane, offsets[k]), low);
+          reg_read(lane_address(lane, offsets[k] + 16'h4), high);
+          counts[k] = {high, low};
+        end
+        check(counts[0] > 0 && counts[1] == 0 && counts[2] == 0,
+              $sformatf("lane %0d: %0d bits, %0d bit errors and %0d symbol errors counted on an error-free line", lane,
+                        counts[0], counts[1], counts[2]));
+      end
+    endtask
+
+    // A snapshot and a counter clear in one command (LANE_COMMAND 0x3), 30 times on each of two lanes with words
+    // flowing at the line rate, and the counts of the stopped lanes after them: every check word counted lies either
+    // in a snapshot or in the counts after its clear, with its bit and symbol errors. The model takes each command
+    // between two check words, where a clear in a word's cycle also lands.
+    task test_snapshot_clear();
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      for (int lane = 0; lane < 2; lane++) begin
+        start_lane(lane, lane[0], 2 + 3 * lane, 2'(lane), 4);
+        add_rule(lane, RULE_EVERY, lock_word(lane) + 4, lock_word(lane) + 100000, 3 + lane, 11 + 7 * lane,
+                 2'(1 + lane), 0);
+      end
+      start_lanes(8'b0000_0011);
+      for (int lane = 0; lane < 2; lane++)
+        wait_word(lane, lock_word(lane) + 20);
+      // the counts start from a clear on the paused line
+      stop_lanes(8'b0000_0011);
+      wait_core(48);
+      for (int lane = 0; lane < 2; lane++)
+        lane_command(lane, 4'b0010, 1);
+      start_lanes(8'b0000_0011);
+      wait_core(100);
+      for (int command = 0; command < 30; command++) begin
+        for (int lane = 0; lane < 2; lane++)
+          read_counts(lane, 0, 3'b000, 4'b0011);
+        wait_core(7 + 5 * (command % 4));
+      end
+      checkpoint(8'b0000_0011, 1, 0, "snapshot and counter clear in one command");
+    endtask
+
+    // With NUM_HYPOTHESES below 8 the search runs several rounds, and LOCK_THRESHOLD is read when the last round
+    // ends. The lanes start with a threshold of 0, below which no count lies, and get the value of each trial in the
+    // search's second or third round: the first search locks on the line's choice, whichever round tried it. With
+    // low values only the line's choice is below the threshold; with high ones wrong choices of later rounds are too.
+    task test_threshold_change();
+      int values [4] = '{16, 115, 1000, 4000};
+      int round_words = 1 + 32;
+      check(BUILT_HYPOTHESES < 8, $sformatf("this run needs lanes built with NUM_HYPOTHESES below 8, not %0d",
+                                           BUILT_HYPOTHESES));
+      // the forwarded clocks run through the reset, also when an earlier test parked them
+      foreach (fwd_parked[lane])
+        fwd_parked[lane] = 0;
+      power_on(0);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      ready_percent = 100;
+      for (int trial = 0; trial < 4; trial++) begin
+        longint search_start [2];
+        int rounds = (8 + BUILT_HYPOTHESES - 1) / BUILT_HYPOTHESES;
+        for (int lane = 0; lane < 2; lane++) begin
+          // lane 0 tries a choice of round 0, lane 1 one of the last round
+          int choice = lane == 0 ? trial % 2 : 7 - trial % 2;
+          start_lane(lane, trial[1], choice, 2'(trial + lane), 5, 0, 4096);
+          search_start[lane] = candidates[lane][0].words;
+        end
+        start_lanes(8'b0000_0011);
+        // round 0 has ended even after a restart that skips 16 core cycles of words, and the last has not
+        for (int lane = 0; lane < 2; lane++) begin
+          wait_word(lane, search_start[lane] + round_words + 16 + 8 * lane);
+          check(next_word(lane) + 8 < search_start[lane] + (rounds - 1) * round_words,
+                $sformatf("trial %0d lane %0d: the threshold write comes too late in the search", trial, lane));
+          write_thresholds(lane, values[trial], 4096);
+        end
+        for (int lane = 0; lane < 2; lane++)
+          wait_word(lane, search_start[lane] + (rounds + 1) * round_words + 40);
+        checkpoint(8'b0000_0011, 1, 0, $sformatf("LOCK_THRESHOLD %0d written in the search", values[trial]));
+        for (int lane = 0; lane < 2; lane++) begin
+          ed_lane_model model = candidates[lane][0];
+          check(model.searches_without_winner == 0 && model.events.size() > 0 && model.events[0].kind == KIND_LOCK &&
+                model.events[0].bin == 6'(transmitter[lane].choice),
+                $sformatf("trial %0d lane %0d: the model itself did not lock on choice %0d at its first search", trial,
+                          lane, transmitter[lane].choice));
+        end
+        reset_events_for_round();
+      end
+    endtask
+
     task finish_run();
       if ($test$plusargs("list_events"))
         for (int lane = 0; lane < LANES; lane++)
@@ -3438,11 +3592,16 @@ module girona_ed_tb;
       "corners": begin
         tb.test_dead_line_winner();
         tb.test_full_gearbox();
+        tb.test_overflow_search();
+        tb.test_snapshot_clear();
       end
       "dead_line_winner": tb.test_dead_line_winner();
       "full_gearbox": tb.test_full_gearbox();
       "long_handover": tb.test_long_handover();
       "global": tb.test_global();
+      "overflow_search": tb.test_overflow_search();
+      "snapshot_clear": tb.test_snapshot_clear();
+      "threshold_change": tb.test_threshold_change();
       default: tb.fail($sformatf("no test named %s", name));
     endcase
     tb.finish_run();

@@ -143,6 +143,7 @@ What is open:
     make eco-timing          # setup at SS and hold at FF at the patched registers, on releases 1.0 and 1.1
     make event-latency       # event-to-write latency and exact bin counts on the RTL, with its bad cases
     make global-command      # GLOBAL_COMMAND and reset runs on the RTL, and their failure on bad register blocks
+    make lane-rules          # the bench's overflow, snapshot-and-clear and lock-threshold runs, and their failure on release 1.0's lane
     make mutant-proofs       # the proofs that stand for surviving mutants, with their bad cases
     make pictures            # layout pictures of the routed levels, the block's spares and memory clock gates marked
     make ci                  # the test command
