@@ -95,7 +95,7 @@ endef
 
 # fill, GDS, extraction and the resolved constraints, from the stage that the second argument names
 define finish
-$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(call level_name,$(1))),$(BUILD)/$(call lane_level,$(1))/6_final.gds),\
+$(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_inputs,$(1)) $(if $(filter girona_ed,$(call level_name,$(1))),$(BUILD)/$(call lane_level,$(1))/6_final.gds constraints/girona_ed_lane_crossings.sdc),\
   $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final_func.sdc $(BUILD)/$(1)/6_final_shift.sdc,\
   $(if $(filter-out 5_3_eco,$(2)),FINISH_FROM=$(2) )$(call layout_command,$(1),finish,6_final),$(BUILD)/$(1)/logs/6_final.log)
 endef
@@ -339,7 +339,9 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).def $(1).v $(1)_all_c
   $(foreach mode,$(view_modes),$(1)_$(mode).sdc \
     $(foreach corner,$(view_corners),$(1)_$(corner)_$(mode).lib $(1)_$(mode)_$(corner).sdc)))
 
-# The kit's extraction rules have one corner, so one SPEF serves every timing corner.
+# The kit's extraction rules have one corner, so one SPEF serves every timing corner. The block's functional
+# constraints, resolved and by corner, must each carry the 32 bounds of the crossings inside its lanes.
+lane_bound_line = ^set_(max_delay [0-9.]+ -ignore_clock_latency|false_path -hold) -from \[get_clocks (fwd_clk_[0-7]|core_clk)\] -to \[get_clocks (core_clk|fwd_clk_[0-7])\]$$
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	@rm -rf $(HANDOFF)
@@ -359,6 +361,10 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	done
 	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
 	  [ -s $$view ] || { echo "missing hand-off view $$view"; missing=1; }; \
+	done; \
+	for view in $(addprefix $(HANDOFF)/girona_ed/girona_ed_func,.sdc $(foreach corner,$(view_corners),_$(corner).sdc)); do \
+	  bounds=$$(grep -Ec '$(lane_bound_line)' $$view); \
+	  [ "$$bounds" -eq 32 ] || { echo "$$view holds $$bounds of the lanes' 32 crossing bounds"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
 	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"

@@ -74,7 +74,8 @@ SPEF       ``girona_ed``, ``ed_lane``  parasitics extracted from the routed layo
                                        file for all three corners
 SDC        ``girona_ed``, ``ed_lane``  constraints as resolved on the layout, one file per
                                        mode, with the port budgets counted from reference
-                                       registers
+                                       registers; the block's functional file ends with the
+                                       bounds of the crossings inside its lanes
 Corner SDC ``girona_ed``, ``ed_lane``  the resolved constraints with the port budgets
                                        counted from the clock pins, one file per mode and
                                        corner
@@ -178,8 +179,16 @@ scan_clk    west edge, with the test ports            100 MHz      test pin, shi
 All clocks are asynchronous to each other, and so are the eight forwarded
 clocks (N = 0 to 7). The hand-off constraints bound every crossing inside
 the block by a maximum delay with no hold check, and declare no clock
-groups. Chip constraints that time the block flat must keep those bounds, and
-so must not declare groups that cover the block's clocks. Inside the block
+groups. The crossings inside each lane, between fwd_clk_N and core_clk in
+both directions (the FIFO's pointer and overflow synchronizers and its
+storage read), are bounded in the last section of the block's functional
+constraints, ``girona_ed_func.sdc`` and ``girona_ed_func_SS.sdc``, ``_TT``
+and ``_FF``: 32 lines, one core cycle without clock latency and no hold
+check, as the lane's own constraints bound them. The block's own timing sees
+each lane as its timing view, which holds none of these paths, so only
+timing of the block flat with its lanes reads them. Chip constraints that
+time the block flat must keep all these bounds, and so must not declare
+groups that cover the block's clocks. Inside the block
 core_clk has at most 650 ps of insertion and 120 ps of skew at SS.
 
 Port timing

@@ -27,6 +27,16 @@ read_modes
 foreach mode $modes {
   write_sdc -mode $mode $results_dir/6_final_$mode.sdc
 }
+# The block's functional constraints go to the chip with the bounds of the crossings inside its lanes, for timing
+# of the block flat.
+if {$level eq "girona_ed"} {
+  set crossings [open constraints/girona_ed_lane_crossings.sdc]
+  set text [read $crossings]
+  close $crossings
+  set output [open $results_dir/6_final_func.sdc a]
+  puts -nonewline $output "\n$text"
+  close $output
+}
 
 set report $reports_dir/6_final.rpt
 report_design_area > $report

@@ -80,17 +80,34 @@ read_sdc $corner_sdc
 set_propagated_clock [all_clocks]
 
 # lane crossings
-# A lane's forwarded clock meets core_clk only inside the lane, whose own constraints bound the FIFO pointers'
-# synchronizer crossings to one core cycle without clock latency and take off their hold check. The top's
-# constraints see the lane as its Liberty view and carry no such bound, so the flat run applies the lane's.
+# A lane's forwarded clock meets core_clk only inside the lane. The top's own constraints see the lane as its
+# timing view and carry no bound for those crossings; the hand-off's functional constraints carry the lane's, and
+# flat timing reads them there. Constraints without all 32 bounds fail here, since a chip timing the block flat
+# with them would time the crossings as one-cycle paths with hold checks.
+proc constraint_lines {file} {
+  set input [open $file]
+  set lines [split [read $input] \n]
+  close $input
+  set all {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file readable $sourced]} {
+      lappend all {*}[constraint_lines $sourced]
+    } else {
+      lappend all $line
+    }
+  }
+  return $all
+}
 if {$level eq "girona_ed" && $mode eq "func"} {
-  set core_cycle [get_property [get_clocks core_clk] period]
-  for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set forwarded [get_clocks fwd_clk_$lane]
-    set_max_delay $core_cycle -ignore_clock_latency -from $forwarded -to [get_clocks core_clk]
-    set_false_path -hold -from $forwarded -to [get_clocks core_clk]
-    set_max_delay $core_cycle -ignore_clock_latency -from [get_clocks core_clk] -to $forwarded
-    set_false_path -hold -from [get_clocks core_clk] -to $forwarded
+  set bounds 0
+  set bound_line {^set_(max_delay [0-9.]+ -ignore_clock_latency|false_path -hold) -from \[get_clocks (fwd_clk_[0-7]|core_clk)\] -to \[get_clocks (core_clk|fwd_clk_[0-7])\]$}
+  foreach line [constraint_lines $sdc_file] {
+    if {[regexp $bound_line [string trim $line]]} {
+      incr bounds
+    }
+  }
+  if {$bounds != 4 * $lane_count} {
+    fail "the constraints carry $bounds of the lanes' [expr {4 * $lane_count}] crossing bounds"
   }
 }
 

@@ -1,4 +1,5 @@
 source constraints/girona_ed_func.sdc
+source constraints/girona_ed_lane_crossings.sdc
 
 # lane 6's FIFO storage clock held 300 ps late, so the capture flops' writes into it fail hold inside the lane
 set root u_lane_6/fwd_tree_root

@@ -1,0 +1,38 @@
+# Crossings inside the lanes between each lane's forwarded clock and core_clk: the FIFO's write pointer and overflow
+# toggle synchronizers and its storage read towards core_clk, and the read pointer back. Each is bounded as the
+# lane's functional constraints bound it, to one core cycle (740.74 ps) without clock latency, with no hold check.
+# The block's own timing sees each lane as its timing view, which holds none of these paths; timing of the block
+# flat with its lanes needs them. The flat timing check reads this file, and the hand-off appends it to the block's
+# functional constraints.
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_0] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_0] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_0]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_0]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_1] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_1] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_1]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_1]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_2] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_2] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_2]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_2]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_3] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_3] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_3]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_3]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_4] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_4] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_4]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_4]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_5] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_5] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_5]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_5]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_6] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_6] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_6]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_6]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks fwd_clk_7] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk_7] -to [get_clocks core_clk]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk_7]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk_7]
