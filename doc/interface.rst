@@ -15,7 +15,9 @@ Line format
 Each receive lane delivers one word of 64 PAM4 symbols per rising edge of its
 forwarded clock when its valid input is 1. Symbol ``k`` (0 to 63) of a word is
 on ``rx_data[2k+1:2k]``, and symbol 0 is the earliest on the line. A symbol is
-the level index 0 to 3, 0 being the lowest level.
+the level index 0 to 3, 0 being the lowest level. A forwarded clock may stop;
+the word captured at its last edge enters the input FIFO only at its next
+edge.
 
 The transmitter that the block expects builds its symbols from a PRBS bit
 sequence ``b(n)`` as follows.
@@ -58,7 +60,8 @@ check word. The bit errors of a word are the differing bits, except that an
 all-zero decoded word counts 96 errors whatever the expected word is, because
 neither pattern holds 96 zeros in a row and a dead line must never lock. A
 word with more than four bit errors reseeds the hypothesis: its next expected
-word is the 96 bits that follow the decoded word in the pattern. Any other
+word is the 96 bits that the pattern's recurrence gives after the decoded
+word's last 13 (PRBS13) or 31 (PRBS31) bits. Any other
 word advances it: the next expected word is the 96 bits that follow the
 expected word. One line error gives at most four decoded bit errors, so it
 never reseeds.
@@ -73,13 +76,15 @@ is not counted and always reseeds, and then one window of
 ends. When the last
 round ends, the winner is the choice with the fewest window errors that is
 below ``LOCK_THRESHOLD``, the lowest choice on a tie. With no winner, the
-search starts again at round 0.
+search starts again at round 0 within 16 core cycles; words in between are
+not searched.
 
 Hand-over. If the winner's round is not the round just ended, that round runs
-again. The lane locks on the first check word, after the winner's window,
+again within 16 core cycles; words in between are not searched. The lane locks on the first check word, after the winner's window,
 that the winner's unit decodes with no bit error (so not all-zero). That word
 is the hand-over word, and is not counted. If no such word comes within one
-window, the search starts again at round 0. The tracking checker takes the
+window, the search starts again at round 0 within 16 core cycles; words in
+between are not searched. The tracking checker takes the
 choice, the expected word that follows the hand-over word, and the last
 received level of the hand-over word.
 
@@ -147,24 +152,27 @@ Events
 ------
 
 A lane issues at most one event per core cycle. A bin event is issued for
-every check word with at least one symbol error. Lock and loss-of-lock events
-mark those changes. An overflow event reports an overflow while unlocked
-(when locked, it is a loss of lock with cause 2). Events of a lane keep their
-order everywhere.
+every check word with at least one symbol error. A bin event leaves the lane
+13 to 15 core cycles after the capture edge of the last forwarded word of its
+check word, while the input FIFO holds no backlog. Lock and loss-of-lock
+events mark those changes. An overflow event reports an overflow while
+unlocked, one overflow event for each word dropped while unlocked (when
+locked, an overflow is a loss of lock with cause 2). Events of a lane keep
+their order everywhere.
 
 The event record is 64 bits, and is the format of the capture ring and the
 event stream.
 
-======= ===================================================================
+======= ====================================================================================
 Bits    Field
-======= ===================================================================
+======= ====================================================================================
 63:62   kind: 0 bin, 1 lock, 2 loss of lock, 3 overflow
 61:59   lane
-58:53   bin: transition bin; for lock the choice, for loss of lock the cause
+58:53   bin: transition bin; for lock the choice, for loss of lock the cause, 0 for overflow
 52:47   interval bin (bin events), else 0
 46:41   position of the first errored symbol, 0 to 47 (bin events), else 0
 40:0    time stamp, the core cycle count at which the event reached the top
-======= ===================================================================
+======= ====================================================================================
 
 Histograms
 ----------
@@ -208,16 +216,20 @@ overwriting the oldest record. An arm command clears the trigger and starts
 capture. The trigger is the first record, after arming, whose kind is set in
 ``RING_CONTROL.trigger_kinds`` and whose lane is set in
 ``RING_CONTROL.trigger_lanes``; after a trigger command, the trigger is the
-next record written, whatever its kind and lane. After the trigger record
-is written, ``RING_CONTROL.post_trigger`` more records are written and the
-ring freezes until the next arm command. ``RING_STATUS`` gives the write
-pointer, and the trigger record's index.
+next record written, whatever its kind and lane. After a trigger command
+``RING_STATUS.triggered`` is 1 at once, and the trigger index names the next
+record to be written. After the trigger record is written,
+``RING_CONTROL.post_trigger`` more records are written and the ring freezes
+until the next arm command. Reset and a mode change arm the ring.
+``RING_STATUS`` gives the write pointer, and the trigger record's index.
 
 A host read of ring entry ``i`` returns its stored record. A read that meets
 a write to the same memory waits; a read of the entry being written returns
 the new record. The mode must only be changed while no events arrive, and
 changing it empties the arrival registers, queues and ring, and clears the
-trigger; drop counters and the time count keep their values. In stream mode
+trigger; drop counters and the time count keep their values. A mode change
+leaves the stream port's two-entry buffer, whose records still leave on the
+stream. In stream mode
 ring reads return undefined data. Arm and trigger commands are ignored in
 stream mode; both in one write arm and then trigger. While the ring is frozen,
 arriving records are discarded without counting as drops.
@@ -287,7 +299,8 @@ exactly once.
 While the core domain is in reset, or until both halves of the register
 bridge are out of reset after either reset, every transfer gets an ERROR
 response and has no effect. A transfer under way when ``core_rst_n`` asserts
-gets an ERROR response, and has had its effect or none. A transfer under way
+gets an ERROR response and has had its effect or none, or, if the core domain
+had already performed it, may end with OKAY. A transfer under way
 when ``hresetn`` asserts is ended by the reset; it has had its effect or none
 and is never performed later. A transfer may start in the first ``hclk``
 cycle after ``hresetn`` or ``core_rst_n`` rises; it gets either an ERROR
@@ -298,7 +311,7 @@ Register map
 ------------
 
 All registers are 32 bits. RW registers read back what was written; WO
-registers read 0. A 64-bit value is read as a low word at the lower address
+registers read 0. Bits outside the fields read 0 and ignore writes. A 64-bit value is read as a low word at the lower address
 and a high word 4 bytes above.
 
 Global registers.
@@ -404,14 +417,17 @@ core_rst_n  40 ns            The core domain of the top and of every lane return
                              the domain is out of reset and the bridge has resynchronized.
 hresetn     40 ns            The AHB slave and both halves of the register bridge return to
                              idle. Core registers, counters and histograms keep their values.
-fwd_rst_n_N 20 ns            Lane N's capture registers and input FIFO are flushed. A locked
-                             lane N loses lock with cause 1. Other lanes are unaffected.
+fwd_rst_n_N 20 ns            Lane N's capture registers, input FIFO and gearbox are flushed. A
+                             locked lane N loses lock with cause 1. Other lanes are unaffected.
 =========== ================ ================================================================
 
 While any reset is asserted, the port behind it accepts nothing: a lane
 drops words while its forwarded side or the core domain is in reset,
-``stream_valid`` is 0 during core reset, and any transfer while the core
-domain is in reset gets the two-cycle ERROR response. The first
+``stream_valid`` is 0 from the first ``core_clk`` edge after ``core_rst_n``
+asserts, and any transfer while the core domain is in reset gets the
+two-cycle ERROR response. A lane keeps the words captured from the fourth
+rising edge of ``fwd_clk_N`` after the later of ``fwd_rst_n_N`` and
+``core_rst_n`` rises; words captured before it may be dropped. The first
 AHB transfer after any reset ends is served normally once both halves of the
 bridge are out of reset.
 
@@ -455,14 +471,17 @@ status_count[63:0]   out   core_clk  selected snapshot, two cycles after cmd_rea
 event_valid          out   core_clk  event in this cycle
 event_kind[1:0]      out   core_clk  event kind, as in the record
 event_bin[5:0]       out   core_clk  bin, choice or cause, as in the record
-event_interval[5:0]  out   core_clk  interval bin
-event_position[5:0]  out   core_clk  first errored symbol
+event_interval[5:0]  out   core_clk  interval bin, 0 for other kinds
+event_position[5:0]  out   core_clk  first errored symbol, 0 for other kinds
 scan_clk             in    own       scan shift clock
 scan_en              in    scan_clk  scan enable
 test_mode            in    static    test mode
 scan_in[2:0]         in    scan_clk  chain 0 forwarded domain, chains 1 and 2 core domain
 scan_out[2:0]        out   scan_clk  chain outputs
 ==================== ===== ========= ===========================================================
+
+The cfg_ inputs are levels; a change of cfg_pattern or cfg_window_log2 comes
+with cmd_restart, as a LANE_CONFIG write gives it.
 
 A bubble withholds one check word for one cycle: the lane issues no check
 word, and so no event, in one core cycle between 2 and 6 cycles after the
