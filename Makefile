@@ -66,7 +66,14 @@ layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call l
 
 # The block of this release gets spare cells in its placement (release 1.1's came with its patch), and the tree
 # builder reads the memories' clock pins with an insertion delay, so that they are clocked ahead through their gates.
-level_options = $(if $(filter girona_ed,$(1)),SPARE_CELLS=1 MEMORY_CLOCK_LEAD=1 )
+# The lane of this release aims the placer's swelling of cells at 90% of the routing capacity: at the placer's
+# default of 100%, every lane layout left one M4 gcell edge one track over its adjusted capacity after global
+# routing, in one cluster of logic that read 108% of what detailed routing can fill. Its rows follow its own
+# placed growth, 7.0% (4,888.2 um2 of cells and taps over 4,569.8 um2 synthesized with scan flops in its first
+# layout at release 1.0's outline, where it filled 65.34% of the core), and it keeps release 1.0's width of
+# 75.168 um, for which the block's outline, which the block keeps from release 1.1, was built. Release 1.0's lane
+# keeps the defaults.
+level_options = $(if $(filter girona_ed,$(1)),SPARE_CELLS=1 MEMORY_CLOCK_LEAD=1 )$(if $(filter ed_lane,$(1)),ROUTABILITY_TARGET=0.9 PLACED_GROWTH=0.070 LANE_WIDTH=75.168 )
 
 define layout
 $(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(call level_name,$(1))_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\

@@ -1,7 +1,8 @@
 set target_utilization 0.66
 # placed area over synthesized area with scan flops: the tree, timing repair and taps of the frozen lane, as
-# layout R9 measured it (4,949.2 um2 of cells and taps over 4,576.8 um2 synthesized with scan flops; R5 7.1%)
-set placed_growth 0.081
+# layout R9 measured it (4,949.2 um2 of cells and taps over 4,576.8 um2 synthesized with scan flops; R5 7.1%);
+# a lane laid out from other RTL gives its own figure in PLACED_GROWTH
+set placed_growth [expr {[info exists ::env(PLACED_GROWTH)] ? $::env(PLACED_GROWTH) : 0.081}]
 # core margins: west and east, and south and north, where the pin rows stand at the die's edge
 set core_margin 0.54
 set core_margin_y 0.27

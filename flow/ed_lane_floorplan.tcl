@@ -23,6 +23,10 @@ regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $lef] -> ram_width ram_height
 close $lef
 set ring_height [expr {2 * $ram_height + 3 * $macro_gap}]
 set lane_width [expr {ceil(($bank_width - $side_margin + $keepout_size) / $x_grid) * $x_grid}]
+# a lane whose block keeps an earlier outline takes the width that outline was built for
+if {[info exists ::env(LANE_WIDTH)]} {
+  set lane_width [expr {max($lane_width, $::env(LANE_WIDTH))}]
+}
 while 1 {
   set core_width [expr {$lane_width - 2 * $core_margin}]
   # the rows that the target asks for, and no more than the die-area goal leaves room for
