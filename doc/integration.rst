@@ -140,7 +140,7 @@ West  scan_clk, scan_en, test_mode, scan_in[0] to scan_in[29], scan_out[0]     6
 Lane abstract
 -------------
 
-``ed_lane`` is 75.168 x 101.520 µm and is placed eight times in orientation R0, lane
+``ed_lane`` is 75.168 x 100.710 µm and is placed eight times in orientation R0, lane
 ``N`` with its south-west corner at x = 14.256 + 85.536N µm, y = 6.480 µm. It routes on M1 to M6, so the top and the chip may pass
 over it on M7 and above. Its supply pins are on M6 and its signal
 pins on M4 and M5. The LEF gives every pin's position, and the order along

@@ -461,7 +461,8 @@ cfg_lock_threshold   in    core_clk  [15:0] LOCK_THRESHOLD
 cfg_unlock_threshold in    core_clk  [15:0] UNLOCK_THRESHOLD
 cmd_restart          in    core_clk  one-cycle pulse: restart (cause 4 if locked)
 cmd_snapshot         in    core_clk  one-cycle pulse: copy the counters into the snapshot
-cmd_clear            in    core_clk  one-cycle pulse: zero the live counters
+cmd_clear            in    core_clk  one-cycle pulse: zero the live counters; a check word of that cycle is
+                                     counted after the clear
 cmd_bubble           in    core_clk  one-cycle pulse: withhold one check word for one cycle
 cmd_read_select[1:0] in    core_clk  snapshot on status_count: 0 bits, 1 bit errors, 2 symbol
                                      errors, 3 reads 0
@@ -480,8 +481,9 @@ scan_in[2:0]         in    scan_clk  chain 0 forwarded domain, chains 1 and 2 co
 scan_out[2:0]        out   scan_clk  chain outputs
 ==================== ===== ========= ===========================================================
 
-The cfg_ inputs are levels; a change of cfg_pattern or cfg_window_log2 comes
-with cmd_restart, as a LANE_CONFIG write gives it.
+The ``cfg_`` inputs are levels; a change of ``cfg_pattern`` or
+``cfg_window_log2`` comes with ``cmd_restart``, as a LANE_CONFIG write gives
+it.
 
 A bubble withholds one check word for one cycle: the lane issues no check
 word, and so no event, in one core cycle between 2 and 6 cycles after the

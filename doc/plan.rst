@@ -150,17 +150,25 @@ and the 3.5 to 1 outline, a lane of 75.168 x 101.520 µm and a block of
 The routed lane of layout R11 measured 8.1% of growth. Its core keeps 0.54 µm
 from the west and east edges and 0.27 µm from the north and south edges, where
 the pin rows stand, and takes the 374 rows that the 7,650 µm² goal leaves room
-for.
+for. Releases 1.0 to 1.2 keep that lane.
 
-============================================== ==========================================
-Figure                                         Layout R11
-============================================== ==========================================
-Lane outline                                   75.168 x 101.520 µm, 7,631 µm²
-Lane core                                      74.088 x 100.980 µm, 7,481 µm²
-Lane utilization, routed (cells and taps)      65.85%
-Block outline                                  702.432 x 200.880 µm, 141,104 µm²
-Channels between lanes                         10.368 µm
-============================================== ==========================================
+The present lane (layout R14) synthesizes smaller than R11's, and at R11's
+outline it filled 65.34% of its core. It keeps R11's width of 75.168 µm, for
+which the block's outline was built, and its rows follow its own placed
+growth of 7.0% (4,888.2 µm² of cells and taps over 4,569.8 µm² synthesized
+with scan flops): 371 rows. The block's outline, lane pitch, channels and
+test ports stay as they were; the test ports span the west edge beside the
+lanes as tall as R11's.
+
+============================================== =============================== ==============================
+Figure                                         Layout R11                      Layout R14
+============================================== =============================== ==============================
+Lane outline                                   75.168 x 101.520 µm, 7,631 µm²  75.168 x 100.710 µm, 7,570 µm²
+Lane core                                      74.088 x 100.980 µm, 7,481 µm²  74.088 x 100.170 µm, 7,421 µm²
+Lane utilization, routed (cells and taps)      65.85%                          65.94%
+Block outline                                  702.432 x 200.880 µm            702.432 x 200.880 µm
+Channels between lanes                         10.368 µm                       10.368 µm
+============================================== =============================== ==============================
 
 Lane pipeline
 -------------

@@ -41,6 +41,9 @@ set stream_ports [concat stream_valid stream_ready [bus_bits stream_data 64]]
 set stream_width 66.0
 set core_ports {core_rst_n core_clk}
 set test_ports [concat scan_clk scan_en test_mode [bus_bits scan_in 30] [bus_bits scan_out 30]]
+# The test ports span the west edge beside the lanes, 4 um inside the port strip and the top of release 1.1's
+# lanes (6.480 + 101.520 um), which the block's abstract keeps whatever the lane's height.
+set test_port_span {10.48 104.0}
 
 # scan chains by clock root; chains 0 to 23 run inside the lanes
 set scan_chains {core_clk {24 25 26 27 28} hclk {29}}

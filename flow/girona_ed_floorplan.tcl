@@ -121,8 +121,8 @@ place_pin_row $stream_ports north [expr {$centre - $stream_width / 2}] [expr {$c
 set keepout_x [lindex $keepout 0]
 place_pin_row $core_ports north [expr {$keepout_x - 6.0}] [expr {$keepout_x - 4.0}] $port_layer_vertical
 
-# test ports west, beside the lanes
-place_pin_row $test_ports west [expr {$port_strip + 4.0}] [expr {$lane_top - 4.0}] $port_layer_horizontal
+# test ports west, beside the lanes, over the span of release 1.1's abstract, whose lanes were 101.520 um tall
+place_pin_row $test_ports west {*}$test_port_span $port_layer_horizontal
 
 # register file in the north-west, near the host pins
 set members {}
