@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= $(shell n=$$(nproc); echo $$(( n < 10 ? n : 10 )))
 THREADS ?= 8
 export THREADS
 
-.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-check memory-timing all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command lane-rules mutant-proofs scan-flush pictures clean FORCE
+.PHONY: eco-timing release-1.0-hashes release-1.1-hashes release-1.2-hashes release-check memory-timing all synth place layout port-insertion handoff early bench signoff flow-checks equiv skew flat-timing ci ci-flow ci-flow-lane ci-flow-block ci-flow-layout ci-bench-ed_lane ci-bench-girona_ed check-floorplan check-vt xprop event-latency memory-activity global-command lane-rules mutant-proofs scan-flush pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,7 +73,7 @@ layout_command = $(call level_root,$(1))$(call level_options,$(1))LEVEL=$(call l
 # layout at release 1.0's outline, where it filled 65.34% of the core), and it keeps release 1.0's width of
 # 75.168 um, for which the block's outline, which the block keeps from release 1.1, was built. Release 1.0's lane
 # keeps the defaults.
-level_options = $(if $(filter girona_ed,$(1)),SPARE_CELLS=1 MEMORY_CLOCK_LEAD=1 )$(if $(filter ed_lane,$(1)),ROUTABILITY_TARGET=0.9 PLACED_GROWTH=0.070 LANE_WIDTH=75.168 )
+level_options = $(if $(filter girona_ed $(RELEASE_1_2),$(1)),SPARE_CELLS=1 MEMORY_CLOCK_LEAD=1 )$(if $(filter ed_lane,$(1)),ROUTABILITY_TARGET=0.9 PLACED_GROWTH=0.070 LANE_WIDTH=75.168 )
 
 define layout
 $(call stage,$(1),2_1_floorplan,flow/floorplan.tcl flow/$(call level_name,$(1))_floorplan.tcl $(BUILD)/$(1)/1_synth.v $(call level_inputs,$(1)),\
@@ -108,23 +108,25 @@ $(call stage,$(1),6_final,flow/finish.tcl $(BUILD)/$(1)/$(2).odb $(call level_in
 endef
 
 # Earlier releases of the block, which make rebuilds under their own folders: release 1.0's block from its design
-# file, and release 1.1's as a functional patch on release 1.0's routed and repaired block before fill, from release
-# 1.1's register block. The block of this release is laid out anew from its own synthesis. Releases 1.0 and 1.1
-# keep release 1.0's lane, which make builds from its own design file in release-1.0/ed_lane; release 1.1's folder
-# refers to it.
+# file, release 1.1's as a functional patch on release 1.0's routed and repaired block before fill, from release
+# 1.1's register block, and release 1.2's from its own synthesis, with its spare cells and memory clock lead. The
+# block of this commit is laid out anew from its own synthesis. Releases 1.0 to 1.2 keep release 1.0's lane, which
+# make builds from its own design file in release-1.0/ed_lane; the folders of releases 1.1 and 1.2 refer to it.
 RELEASE_1_0 := release-1.0/girona_ed
 RELEASE_1_1 := release-1.1/girona_ed
+RELEASE_1_2 := release-1.2/girona_ed
 RELEASE_LANE := release-1.0/ed_lane
 ECO_REGISTERS := u_regs\.cmd_(snapshot|clear)\[[0-7]\].*
 
 # A build folder from before release 1.0's lane had a folder of its own holds a link there to this release's lane.
 $(shell [ -L $(BUILD)/$(RELEASE_LANE) ] && rm $(BUILD)/$(RELEASE_LANE))
 
-$(BUILD)/release-1.1/ed_lane:
+$(BUILD)/release-1.1/ed_lane $(BUILD)/release-1.2/ed_lane:
 	@mkdir -p $(@D)
 	@ln -sfn ../$(RELEASE_LANE) $@
 
 $(BUILD)/$(RELEASE_1_1)/1_synth.v: | $(BUILD)/release-1.1/ed_lane
+$(BUILD)/$(RELEASE_1_2)/1_synth.v: | $(BUILD)/release-1.2/ed_lane
 
 $(eval $(call stage,$(RELEASE_1_1),5_4_patch,flow/functional_eco.py $(BUILD)/$(RELEASE_1_1)/1_synth.v $(BUILD)/$(RELEASE_1_0)/1_synth.v,\
   $(BUILD)/$(RELEASE_1_1)/5_4_patch.tcl,\
@@ -158,15 +160,15 @@ endef
 
 $(foreach level,$(LEVELS) $(RELEASE_LANE),$(eval $(call abstract,$(level))))
 
-$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0) $(RELEASE_1_1),$(eval $(call synthesis,$(level))))
-$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0),$(eval $(call layout,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2),$(eval $(call synthesis,$(level))))
+$(foreach level,$(LEVELS) $(RELEASE_LANE) $(RELEASE_1_0) $(RELEASE_1_2),$(eval $(call layout,$(level))))
 $(eval $(call finish,$(RELEASE_1_1),5_4_functional_eco))
 
 # stage targets by level
 stage_names := synth floorplan scan pdn gpl stitch place cts grt route eco final
 stage_files := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_gpl.odb 3_2_stitch.odb 3_3_place.odb \
   4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
-$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(foreach level,ed_lane girona_ed release-1.0,$(eval \
+$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(foreach level,ed_lane girona_ed release-1.0 release-1.2,$(eval \
   .PHONY: $(level)-$(word $(index),$(stage_names)))$(eval \
   $(level)-$(word $(index),$(stage_names)): $(BUILD)/$(if $(filter release-%,$(level)),$(level)/girona_ed,$(level))/$(word $(index),$(stage_files)))))
 
@@ -175,10 +177,10 @@ release-1.1-synth: $(BUILD)/$(RELEASE_1_1)/1_synth.v
 release-1.1-eco: $(BUILD)/$(RELEASE_1_1)/5_4_functional_eco.odb
 release-1.1-final: $(BUILD)/$(RELEASE_1_1)/6_final.odb
 
-# the blocks of releases 1.0 and 1.1, and release 1.0's lane with its views
+# the blocks of releases 1.0 to 1.2, and release 1.0's lane with its views
 .PHONY: release-lane
 release-lane: $(BUILD)/$(RELEASE_LANE)/6_final.odb $(call level_views,$(RELEASE_LANE))
-releases: release-lane release-1.0-final release-1.1-final
+releases: release-lane release-1.0-final release-1.1-final release-1.2-final
 
 $(foreach level,$(LEVELS),$(eval .PHONY: $(level)-abstract)$(eval \
   $(level)-abstract: $(call level_views,$(level))))
@@ -376,14 +378,16 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 	[ $$missing -eq 0 ] || { echo "hand-off incomplete"; exit 1; }
 	@echo "hand-off views in $(HANDOFF): $(words $(foreach level,$(LEVELS),$(call handoff_views,$(level)))) files"
 
-# releases 1.0 and 1.1 as make rebuilds them, with release 1.0's lane, against their hashes; the block of this
-# release must differ from both, which is also the check's own bad case
+# releases 1.0 to 1.2 as make rebuilds them, with release 1.0's lane, against their hashes; the block of this
+# commit must differ from each, which is also the check's own bad case
 RELEASE_1_0_HASHES := runs/release-1.0.sha256
 RELEASE_1_1_HASHES := runs/release-1.1.sha256
+RELEASE_1_2_HASHES := runs/release-1.2.sha256
 release_1_0_views = $(addprefix $(BUILD)/$(RELEASE_1_0)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef) \
   $(addprefix $(BUILD)/$(RELEASE_LANE)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef ed_lane.lef ed_lane_pins.txt) \
   $(call level_views,$(RELEASE_LANE))
 release_1_1_views = $(addprefix $(BUILD)/$(RELEASE_1_1)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef)
+release_1_2_views = $(addprefix $(BUILD)/$(RELEASE_1_2)/,1_synth.v 6_final.gds 6_final.def 6_final.v 6_final.spef)
 
 release-1.0-hashes: $(release_1_0_views)
 	@{ echo "# sha256 of release 1.0's views, written by make release-1.0-hashes"; \
@@ -395,9 +399,14 @@ release-1.1-hashes: $(release_1_1_views)
 	  sha256sum $(release_1_1_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_1_1_HASHES)
 	@echo "$(RELEASE_1_1_HASHES): $(words $(release_1_1_views)) files"
 
-release-check: $(release_1_0_views) $(release_1_1_views) $(BUILD)/girona_ed/6_final.gds
+release-1.2-hashes: $(release_1_2_views)
+	@{ echo "# sha256 of release 1.2's block, written by make release-1.2-hashes"; \
+	  sha256sum $(release_1_2_views) | sed 's| $(BUILD)/| build/|'; } > $(RELEASE_1_2_HASHES)
+	@echo "$(RELEASE_1_2_HASHES): $(words $(release_1_2_views)) files"
+
+release-check: $(release_1_0_views) $(release_1_1_views) $(release_1_2_views) $(BUILD)/girona_ed/6_final.gds
 	@status=0; \
-	for release in 1.0 1.1; do \
+	for release in 1.0 1.1 1.2; do \
 	  grep -v '^#' runs/release-$$release.sha256 | sed 's| build/| $(BUILD)/|' | sha256sum --check --strict --quiet \
 	    && echo "release $$release's views equal release $$release" \
 	    || { echo "release $$release's views differ from release $$release"; status=1; }; \
@@ -405,9 +414,9 @@ release-check: $(release_1_0_views) $(release_1_1_views) $(BUILD)/girona_ed/6_fi
 	  if [ -z "$$released" ]; then \
 	    echo "runs/release-$$release.sha256 holds no block GDS"; status=1; \
 	  elif [ "$$(sha256sum < $(BUILD)/girona_ed/6_final.gds | cut -d ' ' -f 1)" = "$$released" ]; then \
-	    echo "this release's block GDS equals release $$release's"; status=1; \
+	    echo "this commit's block GDS equals release $$release's"; status=1; \
 	  else \
-	    echo "this release's block GDS differs from release $$release's, as it must"; \
+	    echo "this commit's block GDS differs from release $$release's, as it must"; \
 	  fi; \
 	done; exit $$status
 
