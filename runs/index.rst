@@ -33,6 +33,8 @@ R11   0029d6d      ed_lane   GDS     +30.6       0          +10.6      1        
 R11   0029d6d      girona_ed GDS     +80.1       0          +11.4      0 (1)    0    74,086, 53%           `Outline and drop`_
 R12   2012adf      girona_ed GDS     +79.8       0          +11.4      0 (1)    0    74,117, 53%           `Release 1.1 patch`_
 R13   5b46ce0      girona_ed GDS     +35.9       0          +10.1      0        0    74,219, 53%           `Release 1.2 layout`_
+R14   5a82e0e      ed_lane   GDS     +28.3       0          +10.5      0        0    4,894, 65.94%         `Lane counting and lock rules`_
+R14   5a82e0e      girona_ed GDS     +34.7       0          +10.5      0        0    73,685, 53%           `Lane counting and lock rules`_
 ===== ============ ========= ======= =========== ========== ========== ======== ==== ===================== =================================
 
 Area is the placed standard-cell and macro area that the placer reports, and utilization is over the core.
@@ -58,6 +60,7 @@ taps over the core).
 .. _Release 1.1 patch: eco.rst
 .. _Release 1.1: release-1.1.rst
 .. _CI of release 1.1: ci.rst
+.. _Lane counting and lock rules: lane-rules.rst
 .. _Release 1.2 layout: release-1.2-layout.rst
 .. _Release 1.2: release-1.2.rst
 
@@ -67,9 +70,12 @@ functional patch on R11 before fill, with R11's lane; its overflow columns are R
 its own nets (`Release 1.1 patch`_). Release 1.1's runs from a clean checkout are recorded in `Release 1.1`_,
 and its CI runs, one failed on a full disk, in `CI of release 1.1`_. R13 is release 1.2's block, laid out anew
 with a clock gate in front of each memory clock pin, with R11's lane (`Release 1.2 layout`_); its slack is that of
-its whole sign-off. Release 1.2's runs from a clean checkout are recorded in `Release 1.2`_.
+its whole sign-off. Release 1.2's runs from a clean checkout are recorded in `Release 1.2`_. R14 is the lane
+laid out anew from its mended RTL, at R11's width and 0.810 µm lower, and the block laid out anew on it with
+release 1.1's outline, pins and pin order (`Lane counting and lock rules`_); its slack is that of the whole
+sign-off of each level.
 
-Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane of run R11 and the
-routed block of run R13, with its memory clock gates circled magenta and its spares blue: ``ed_lane_routed.png``
+Pictures of run P3: ``ed_lane_placed.png`` and ``girona_ed_placed.png``; of the routed lane and the routed
+block of run R14, the block's memory clock gates circled magenta and its spares blue: ``ed_lane_routed.png``
 and ``girona_ed_routed.png``. All are drawn by
 ``flow/picture.tcl`` (make pictures) and scaled down for the repository.

@@ -289,3 +289,41 @@ The proof holds in functional mode only. In scan shift the design's gate is clos
 open and the memory takes a write whenever the shifted ``write_event`` bit is 1. The bin valid bits, which the
 core reset clears, mask such a word until the bin is written again, and the bench runs no scan. The sign-off's
 count still holds mutant 5 as a survivor, since it does not read the project's proofs.
+
+Lane of layout R14
+------------------
+
+The lane's RTL changed in commit 9807739 (the search restarts on an overflow while unlocked, LOCK_THRESHOLD is
+compared with the winner of all rounds, a counter clear counts the word of its cycle), so the sign-off's draw of
+the lane changed too. Its mutant check on R14 (whole sign-off of the lane at commit 5a82e0e) caught 27 of 30 in
+the draw of all logic (one more proved equivalent by the check itself) and 18 of 20 in control logic, both over
+their bars (85% and 70%):
+
+====== ======= ============================================================ ========================================================
+Number Draw    Change                                                       Answer
+====== ======= ============================================================ ========================================================
+1      all     bit 15 of ``u_search.word_count`` held at 0 in the           ``+test=long_handover`` fails on it (status locked and
+               hand-over window                                             3,936 bits counted where the model is unlocked), and
+                                                                            passes on the RTL; poppy, 8 s each
+5      all     ``u_fifo.u_overflow_sync`` reset stuck inactive              ``make mutant-proofs``: equal under the specification's
+                                                                            rules (passed on commit 8a4687e's RTL)
+8      all     ``test_mode`` at 0 at the FIFO reset synchronizer's          ``make mutant-proofs``: equal, no assumption (passed)
+               bypass
+99     control ``idle_cycles != 8'hFF`` stuck at 1 in ``ed_tracker``:       none: equivalent. The count only makes ``timeout``,
+               the idle count wraps instead of holding at 255               which acts only while tracking; tracking starts with a
+                                                                            hand-over word, which resets the count, and a word
+                                                                            resets it in both, so a wrapped count reaches 255 only
+                                                                            after 256 idle cycles, as the held count does.
+                                                                            Reasoned, not proved
+103    control in the final pick of ``u_search.best_next``, a               the bench builds lanes with NUM_HYPOTHESES = 8, one
+               finalist never picked                                        round, where the first finalist (the best of earlier
+                                                                            rounds) never wins. Modelled as that finalist never
+                                                                            picked, the mutant fails ``threshold_change`` of
+                                                                            ``make lane-rules`` (lanes at NUM_HYPOTHESES = 2:
+                                                                            neither lane locks where the model does) and passes
+                                                                            ``+test=choices`` at 8
+====== ======= ============================================================ ========================================================
+
+The sign-off's count does not read these answers, and the sign-off's bench cannot build the lanes at
+NUM_HYPOTHESES = 2: the simulator it uses takes no parameter of an instance two levels down, which the bench sets
+by defparam only in the project's simulator (``+define+LANE_HYPOTHESES``).
