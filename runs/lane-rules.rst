@@ -27,7 +27,7 @@ Runs that show each rule
 ------------------------
 
 ``make lane-rules`` runs three of the bench's runs on the RTL and with release 1.0's ``ed_search`` or
-``ed_checker`` in place (``rtl/release-1.0``), which must fail. On commit 9807739 (poppy, seed 1):
+``ed_checker`` in place (``rtl/release-1.0``), which must fail. On commit 9807739 (the project's simulator, seed 1):
 
 ================= ==================================================== ===============================================
 Run               On the RTL                                           With release 1.0's source
@@ -43,7 +43,7 @@ threshold_change  passed, 83 checks (lanes built with                  rejected 
 ================= ==================================================== ===============================================
 
 overflow_search steps the forwarded periods of lanes 0 and 1 from 930 to 978 ps and from 933 to 981 ps, 1,500
-core cycles at each, so that words are dropped every 25 to 170 core cycles, both while locked and while a search
+core cycles at each, so that words are dropped every 22 to 231 core cycles, both while locked and while a search
 runs. At a single period of 950 or 975 ps every drop met a locked lane (344 and 104 losses to overflows, no
 overflow event) and release 1.0's search passed too, which is why the run steps the period. snapshot_clear gives
 30 LANE_COMMAND 0x3 writes on each of two lanes with one symbol error every third or fourth word; the model

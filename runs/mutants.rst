@@ -304,7 +304,7 @@ Number Draw    Change                                                       Answ
 ====== ======= ============================================================ ========================================================
 1      all     bit 15 of ``u_search.word_count`` held at 0 in the           ``+test=long_handover`` fails on it (status locked and
                hand-over window                                             3,936 bits counted where the model is unlocked), and
-                                                                            passes on the RTL; poppy, 8 s each
+                                                                            passes on the RTL; 8 s each
 5      all     ``u_fifo.u_overflow_sync`` reset stuck inactive              ``make mutant-proofs``: equal under the specification's
                                                                             rules (passed on commit 8a4687e's RTL)
 8      all     ``test_mode`` at 0 at the FIFO reset synchronizer's          ``make mutant-proofs``: equal, no assumption (passed)

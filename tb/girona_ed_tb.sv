@@ -3270,7 +3270,7 @@ module girona_ed_tb;
       start_lanes(8'b0000_0011);
       for (int lane = 0; lane < 2; lane++)
         wait_word(lane, lock_word(lane) + 20);
-      // A drop comes every 25 to 170 core cycles. The period steps through the range, so that drops meet the
+      // A drop comes every 22 to 231 core cycles. The period steps through the range, so that drops meet the
       // search in each of its phases.
       for (int step = 0; step < 9; step++) begin
         fwd_period_ps[0] = 930 + 6 * step;
