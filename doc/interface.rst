@@ -61,32 +61,31 @@ all-zero decoded word counts 96 errors whatever the expected word is, because
 neither pattern holds 96 zeros in a row and a dead line must never lock. A
 word with more than four bit errors reseeds the hypothesis: its next expected
 word is the 96 bits that the pattern's recurrence gives after the decoded
-word's last 13 (PRBS13) or 31 (PRBS31) bits. Any other
-word advances it: the next expected word is the 96 bits that follow the
-expected word. One line error gives at most four decoded bit errors, so it
-never reseeds.
+word's last 13 (PRBS13) or 31 (PRBS31) bits. Any other word advances it: the
+next expected word is the 96 bits that follow the expected word. One line
+error gives at most four decoded bit errors, so it never reseeds.
 
-Rounds and windows. With ``NUM_HYPOTHESES`` units (2 to 8; the block uses
-8), the eight choices are tried in ``ceil(8 / NUM_HYPOTHESES)`` rounds; in
-round ``r`` unit ``i`` tries choice ``r * NUM_HYPOTHESES + i``, and a unit
-whose choice would be 8 or more is idle. A round lasts one seed word, which
-is not counted and always reseeds, and then one window of
-``2^window_log2`` check words, over which each unit counts its bit errors
-(saturating at 65,535). ``LOCK_THRESHOLD`` is read when the last round
-ends. When the last
-round ends, the winner is the choice with the fewest window errors that is
-below ``LOCK_THRESHOLD``, the lowest choice on a tie. With no winner, the
-search starts again at round 0 within 16 core cycles; words in between are
-not searched.
+Rounds and windows. With ``NUM_HYPOTHESES`` units (2 to 8; the block uses 8),
+the eight choices are tried in ``ceil(8 / NUM_HYPOTHESES)`` rounds; in round
+``r`` unit ``i`` tries choice ``r * NUM_HYPOTHESES + i``, and a unit whose
+choice would be 8 or more is idle. A round lasts one seed word, which is not
+counted and always reseeds, and then one window of ``2^window_log2`` check
+words, over which each unit counts its bit errors (saturating at 65,535).
+``LOCK_THRESHOLD`` is read when the last round ends. When the last round
+ends, the winner is the choice with the fewest window errors that is below
+``LOCK_THRESHOLD``, the lowest choice on a tie. With no winner, the search
+starts again at round 0 within 16 core cycles; words in between are not
+searched.
 
 Hand-over. If the winner's round is not the round just ended, that round runs
-again within 16 core cycles; words in between are not searched. The lane locks on the first check word, after the winner's window,
-that the winner's unit decodes with no bit error (so not all-zero). That word
-is the hand-over word, and is not counted. If no such word comes within one
-window, the search starts again at round 0 within 16 core cycles; words in
-between are not searched. The tracking checker takes the
-choice, the expected word that follows the hand-over word, and the last
-received level of the hand-over word.
+again within 16 core cycles; words in between are not searched. The lane
+locks on the first check word, after the winner's window, that the winner's
+unit decodes with no bit error (so not all-zero). That word is the hand-over
+word, and is not counted. If no such word comes within one window, the search
+starts again at round 0 within 16 core cycles; words in between are not
+searched. The tracking checker takes the choice, the expected word that
+follows the hand-over word, and the last received level of the hand-over
+word.
 
 The outcome of a search does not depend on ``NUM_HYPOTHESES``; only the time
 to lock does.

@@ -21,7 +21,9 @@ release 1.1's outline, pins and pin order. The block's hand-off constraints now 
 inside its lanes (doc/integration.rst, section Clocks), and every layout stage counts both modes' constraints among
 its inputs. Both levels' whole sign-off passed on R14 at commit 5a82e0e (SIGNOFF PASS ed_lane, 27 passed, and
 SIGNOFF PASS girona_ed, 30 passed, both with `--record`, which renewed [runs/signoff.csv](runs/signoff.csv)), and
-every one of the project's own checks passed on it, each rejecting its bad cases.
+every one of the project's own checks passed on it, each rejecting its bad cases. No script or patch of an ECO or
+a metal change became unneeded with R14: the routed ECO stage (5_3_eco) runs on both levels, and release 1.1's
+functional patch still builds release 1.1's block.
 
 **Release 1.2 is commit b9af714** ([runs/release-1.2.rst](runs/release-1.2.rst)): memory clock gating, block
 power 135.48 mW in the workload run, signed off on both levels, with release 1.0's lane. **Release 1.1 is commit
