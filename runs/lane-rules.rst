@@ -118,3 +118,20 @@ on the hand-off's constraints (+23.2 ps setup at SS, +10.5 ps hold at FF), and e
 netlists to the RTL. Release 1.2's block, which make now rebuilds too, came out with the GDS and DEF hashes that
 its record gives (87515025... and b7f9e6b4...) in 3 min 5 s, and ``runs/release-1.2.sha256`` holds its views.
 The block holds 5,147 hold buffers (R13: 4,833).
+
+From a clean checkout
+---------------------
+
+A fresh clone of commit 450da58 (R14's design, flow and checks, with the renewed record), in an empty build
+folder beside the locked limits, ran plain ``make signoff`` with exit 0 in 1 h 8 min 5 s (10 sign-off jobs,
+8 layout threads): both levels and releases 1.0 to 1.2 laid out, then::
+
+   SIGNOFF PASS ed_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS girona_ed: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the same figures as the sign-off of R14 (record 16 of 16 on each level), and then every one of the project's
+own checks, each passing and rejecting its bad cases: the three releases equal to their hashes, ECO timing,
+memory timing, floorplan, Vt, four-state reset, event latency, memory activity, GLOBAL_COMMAND, lane rules,
+mutant proofs, scan shift, skew, flat timing and equivalence. Its block GDS (sha256 78a67c40...) and lane GDS
+(6640f23a...) equal those of R14 in the working build folder. Commits after 450da58 change records, comments and
+the wording of the specification only.

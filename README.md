@@ -11,7 +11,7 @@ clock, as eight copies of one hardened lane partition (`ed_lane`) under the top 
 ## Status
 
 **The lane's counting and lock rules are mended, and both levels are laid out anew and signed off on commit
-5a82e0e** (layout R14, [runs/lane-rules.rst](runs/lane-rules.rst)). An overflow while unlocked now restarts the
+450da58** (layout R14, [runs/lane-rules.rst](runs/lane-rules.rst)). An overflow while unlocked now restarts the
 search as a flush does, so that no lock is taken ahead of a dropped word; a counter clear counts the check word of
 its own cycle after the clear, so that a snapshot and a clear in one command lose no word; and LOCK_THRESHOLD is
 compared only with the winner of all the search's rounds, when the last round ends. Each has a run in the bench
@@ -19,11 +19,15 @@ that fails on release 1.0's lane sources and passes on the RTL (`make lane-rules
 NUM_HYPOTHESES = 2). The lane is laid out anew at release 1.0's width and 0.810 um lower, and the block keeps
 release 1.1's outline, pins and pin order. The block's hand-off constraints now carry the bounds of the crossings
 inside its lanes (doc/integration.rst, section Clocks), and every layout stage counts both modes' constraints among
-its inputs. Both levels' whole sign-off passed on R14 at commit 5a82e0e (SIGNOFF PASS ed_lane, 27 passed, and
-SIGNOFF PASS girona_ed, 30 passed, both with `--record`, which renewed [runs/signoff.csv](runs/signoff.csv)), and
-every one of the project's own checks passed on it, each rejecting its bad cases. No script or patch of an ECO or
-a metal change became unneeded with R14: the routed ECO stage (5_3_eco) runs on both levels, and release 1.1's
-functional patch still builds release 1.1's block.
+its inputs. Both levels' whole sign-off passed on R14 at commit 5a82e0e with `--record`, which renewed
+[runs/signoff.csv](runs/signoff.csv). A fresh clone of commit 450da58, with the locked limits beside it, then ran
+plain `make signoff` with exit 0 in 1 hour 8 minutes: SIGNOFF PASS ed_lane (28 passed) and SIGNOFF PASS girona_ed
+(31 passed, the lock, [frozen] against release 1.1's finished block, equivalence with the RTL, the power goal, both
+die-area goals and the record within 2% among them), then every one of the project's own checks, each rejecting its
+bad cases, with the same GDS of both levels as R14's. Commits after 450da58 change records, comments and the
+wording of the specification only. No script or patch of an ECO or a metal change became unneeded with R14: the
+routed ECO stage (5_3_eco) runs on both levels, and release 1.1's functional patch still builds release 1.1's
+block.
 
 **Release 1.2 is commit b9af714** ([runs/release-1.2.rst](runs/release-1.2.rst)): memory clock gating, block
 power 135.48 mW in the workload run, signed off on both levels, with release 1.0's lane. **Release 1.1 is commit
@@ -85,7 +89,7 @@ scan shift through every chain of both levels, the skew script with each memory'
 hierarchy in both modes at SS and FF on the hand-off's constraints (failing unless they carry the lanes'
 crossing bounds), and equivalence of both levels' last netlists to the RTL; `make handoff` fails unless the
 block's functional constraints carry those bounds. Each is seen to fail on a bad case, and all passed on R14
-(commit 5a82e0e, in the build folder that holds it).
+(commit 5a82e0e, in the build folder that holds it) and on the clean checkout of commit 450da58.
 
 What is open:
 - The block holds 5,147 hold buffers on R14, against 4,833 on R13 (release 1.2) and 3,515 in release 1.1. The
@@ -173,7 +177,9 @@ sign-off reads release 1.1's finished block for its [frozen] check, so `make sig
 layout with `THREADS` threads (8). At these defaults a clean checkout of release 1.1 took from 1 hour 17 minutes
 (commit c3ee093, its last 19 minutes beside another sign-off run, runs/release-1.1.rst) to 2 hours 8 minutes
 (commit a3f57e6) on a machine of 15 cores and 47 GB, and a clean checkout of release 1.2 from 1 hour 17 minutes
-(commit b9af714) to 1 hour 24 minutes (commit 4a3d52d, on the present machine of the same size). At 4 jobs,
+(commit b9af714) to 1 hour 24 minutes (commit 4a3d52d, on the present machine of the same size), and a clean
+checkout of commit 450da58 (R14, with release 1.0's lane and release 1.2's block rebuilt too) 1 hour 8 minutes.
+At 4 jobs,
 release 1.0's default, release 1.0 took 130 minutes, and at 10 jobs 66 minutes (runs/release.rst). Nearly all of
 the time goes to the whole sign-offs: on R14 at 10 jobs the lane's took 11 minutes and the block's 38,
 most of it the block's constraint audit, the mutant check and the design-rule deck. It
