@@ -146,3 +146,20 @@ The lane was routed 2 minutes 10 seconds in and the block 8 minutes 26 seconds i
 12 minutes 20 seconds in, and its audits started 15 minutes 7 seconds in and ran 22.8 minutes in the functional
 mode and 27.0 minutes in shift mode. The benches ended 13.8 and 21.8 minutes in. This is CI's time on the present
 machine, 12 minutes 14 seconds over its aim.
+
+CI of layout R14
+----------------
+
+A trial of commit 963f3d2 (layout R14's design and flow, with release 1.0's lane and release 1.2's block now
+built in CI's flow branch as well) ran ``.ci/run`` from a fresh clone with an empty HOME and passed with exit 0 in
+35 minutes 34 seconds on the present machine (91 GB free at the start, 7.7 GB in its checkout at the end)::
+
+  free space in /var/cache/girona-ed/ci20: 91 GB
+  PASS  mutants      2 of 2 items passed, 1120 s
+  real	35m33.931s
+  exit 0
+
+The lane was routed 2 minutes 17 seconds in, release 1.0's lane 2 minutes 22 seconds in, the block 7 minutes 52
+seconds in and release 1.1's block, which the block's gates wait for, 9 minutes in. The block's gates then ran
+26.5 minutes, nearly all of it the sign-off's constraint audit (1,582 s), and ended last; the block's bench ended
+18.7 minutes in. CI stays 5 minutes 34 seconds over its aim, for the cause given above.

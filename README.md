@@ -141,7 +141,9 @@ What is open:
   routed 8.5 minutes in, and the sign-off's constraint audit of the routed block starts 15 minutes in and runs
   23 and 27 minutes in its two modes, each in one thread. Starting the block's gates before release 1.1 is built
   (34 minutes 50 seconds) and running every other branch at the lowest priority (43 minutes 58 seconds) did not
-  shorten it, and both were taken back (runs/ci.rst).
+  shorten it, and both were taken back (runs/ci.rst). A trial of commit 963f3d2 (R14) passed in 35 minutes 34
+  seconds, the block's constraint audit alone 26.4 minutes after release 1.1's block, which its gates wait for,
+  was built 9 minutes in.
 - The bench asserts hresetn in each second cycle of a GLOBAL_COMMAND write, but no core reset during one,
   since counters and snapshots are zero after any core reset and no port can tell the outcomes apart.
 
@@ -198,8 +200,9 @@ each also against its bad cases. CI fails if any of these fails. A trial of `.ci
 commit 3db1821 with an empty HOME passed (exit 0) in 31 minutes 11 seconds and wrote at most 6.4 GB: 1 minute 11
 seconds over the 30-minute aim, which the block's constraint audit (25 minutes after the block is routed) sets.
 On the present machine a trial of commit fc0c7fe, with the same branches, passed in 42 minutes 14 seconds, its
-audit alone 27 minutes. Release 1.1's last trial, of commit 2d44f47, took 26 minutes 35 seconds
-([runs/ci.rst](runs/ci.rst)).
+audit alone 27 minutes, and a trial of commit 963f3d2 (R14, release 1.0's lane and release 1.2's block built too)
+passed in 35 minutes 34 seconds, its audit 26.4 minutes, and wrote 7.7 GB. Release 1.1's last trial, of commit
+2d44f47, took 26 minutes 35 seconds ([runs/ci.rst](runs/ci.rst)).
 
 The project needs the installed sign-off command `signoff`, which is its only sign-off: a result counts as
 signed off only when it prints SIGNOFF PASS. Synthesis, place and route, simulation and equivalence run on the
