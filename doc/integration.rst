@@ -20,6 +20,11 @@ Release   Block layout                  Change
 1.2       R13, laid out anew at         a clock gate in front of each of the 36 memory clock
           release 1.1's outline and     pins; no port, pin, register or lane change; new
           pins                          placement, clock tree and timing views
+present   R14, laid out anew at         the lane's search and counters as the Interface
+          release 1.1's outline and     specification gives them, in a lane laid out anew and
+          pins, with a new lane         0.810 µm lower; no port or pin change; new placement,
+                                        clock tree and timing views of both levels; the lane
+                                        crossing bounds in the functional constraints
 ========= ============================= ======================================================
 
 Release 1.1 keeps release 1.0's outline, pins, pin order, placement and clock
@@ -28,12 +33,16 @@ interfaces are those of release 1.0. Release 1.2 keeps release 1.1's outline,
 pins and pin order, so its LEF abstract and pin order file serve the chip's
 floorplan unchanged, and its lane partition is release 1.0's byte for byte.
 Its placement and clock tree are new, so its timing views, parasitics and
-port insertion (below) are its own and replace release 1.1's. All three
-releases are built by make from a clean checkout: ``make layout`` builds
-release 1.2 in ``build/girona_ed``, and ``make releases`` builds release
-1.0's block in ``build/release-1.0/girona_ed`` and release 1.1's in
-``build/release-1.1/girona_ed``; ``make release-check`` compares both with
-their hashes.
+port insertion (below) are its own and replace release 1.1's. The present
+block (R14) keeps release 1.1's outline, pins and pin order too, but its lane
+is laid out anew and is 0.810 µm lower, so both levels' LEF, timing views,
+parasitics and port insertion are its own and replace release 1.2's. ``make
+layout`` builds the present lane and block in ``build/ed_lane`` and
+``build/girona_ed``, and ``make releases`` builds release 1.0's lane in
+``build/release-1.0/ed_lane`` and the blocks of releases 1.0, 1.1 and 1.2 in
+``build/release-1.0/girona_ed`` to ``build/release-1.2/girona_ed``, all
+from a clean checkout; ``make release-check`` compares them with their
+hashes.
 
 Spare cells
 ~~~~~~~~~~~
@@ -222,11 +231,13 @@ insertion from its budget and fails.
 
 The constraints name one reference register per clock, the one nearest the
 mean arrival of that clock at the top's registers, and take its insertion
-midway between the early and the late arrival. The first table gives that
-insertion on layout R13 (release 1.2), the second on layout R12 (release 1.1),
-with the least, mean and greatest insertion over the port
+midway between the early and the late arrival. The tables give that
+insertion on the present layout R14, on layout R13 (release 1.2) and on
+layout R12 (release 1.1), with the least, mean and greatest insertion over the port
 registers, which are the registers directly behind the input ports and
-directly ahead of the output ports. On R13 the reference registers are
+directly ahead of the output ports. On R14 the reference registers are
+``u_ring.queue_tail[1][27]$_DFFE_PP_`` for core_clk and
+``u_bridge.request_write_data[2]$_DFFE_PP_`` for hclk. On R13 they are
 ``u_bank_5.bin_valid[1][45]$_SDFFE_PP0P_`` for core_clk and
 ``u_bridge.request_write_data[12]$_DFFE_PP_`` for hclk; on R12
 ``u_ring.last_lane[2]$_SDFFE_PP0P_`` for core_clk (``u_stream.stream_data[62]$_DFFE_PP_``
@@ -234,6 +245,21 @@ on release 1.0's layout R11, where the figures differ by less than 3 ps) and
 ``u_bridge.request_address[11]$_DFFE_PP_`` for hclk. The figures are
 reported by ``scripts/port_insertion.tcl`` (``make port-insertion``), with one
 corner loaded in each session.
+
+Present block (R14):
+
+====== ======== ========= ========= ======= ======= =======
+Corner Clock    Port      Reference Min     Mean    Max
+                registers register  (ps)    (ps)    (ps)
+                          (ps)
+====== ======== ========= ========= ======= ======= =======
+SS     core_clk 130       509.4     506.5   511.2   513.3
+SS     hclk     79        116.1     115.2   116.2   116.8
+TT     core_clk 130       382.4     379.7   384.1   387.2
+TT     hclk     79        85.4      84.7    85.5    86.0
+FF     core_clk 130       313.5     310.2   314.4   318.0
+FF     hclk     79        68.4      67.8    68.4    68.9
+====== ======== ========= ========= ======= ======= =======
 
 Release 1.2 (R13):
 
@@ -268,10 +294,11 @@ FF     hclk     79        65.6      64.9    65.7    66.4
 The corner SDC files carry these insertions. Because one figure serves both
 the early and the late paths, a port's slack against them differs from its
 slack against the resolved constraints by up to half the reference register's
-spread between early and late arrival. On R13 that is 39.3 ps for core_clk and
-10.1 ps for hclk at SS, 28.4 ps and 7.1 ps at TT, and 22.6 ps and 5.4 ps at FF
-(on R12 30.7 ps and 9.9 ps at SS, 22.4 ps and 6.9 ps at TT, and 18.0 ps and
-5.4 ps at FF). Inputs
+spread between early and late arrival. On R14 that is 38.5 ps for core_clk and
+9.7 ps for hclk at SS, 27.9 ps and 6.9 ps at TT, and 22.2 ps and 5.4 ps at FF
+(on R13 39.3 ps and 10.1 ps at SS, 28.4 ps and 7.1 ps at TT, and 22.6 ps and
+5.4 ps at FF; on R12 30.7 ps and 9.9 ps at SS, 22.4 ps and 6.9 ps at TT, and
+18.0 ps and 5.4 ps at FF). Inputs
 gain that half spread. Outputs gain it less the clock reconvergence credit
 that the resolved form takes on the common clock path, which can make them
 lose up to the same amount. The script times both forms through twelve
@@ -304,21 +331,23 @@ scan_in[29:0] and scan_out[29:0], on the west edge. Each chain stays in one
 clock domain. The assignment of chains to lanes and domains is given in the
 *Interface specification*, section Block ports. The chains are stitched by
 location in the layout, so their lengths and order are those of the routed
-netlist, and every flip-flop in them inverts its data. On layouts R11 and R13 the
-chains are as follows, as the scan flush shifted them.
+netlist, and every flip-flop in them inverts its data. On layout R14 the
+chains are as follows, as the scan flush shifted them (on R11 and R13 each
+lane's chains 1 and 2 held 1,958 flip-flops and came out true).
 
 ============================== ============ ====================== ========== ===============
 Chains                         Domain       Route                  Flip-flops Out after shift
 ============================== ============ ====================== ========== ===============
 3N, for lane N from 0 to 7     fwd_clk_N    lane N's chain 0       1,170      true
-3N+1 and 3N+2                  core_clk     lane N's chains 1, 2   1,958 each true
+3N+1                           core_clk     lane N's chain 1       1,958      true
+3N+2                           core_clk     lane N's chain 2       1,959      inverted
 24 and 26                      core_clk     top                    1,830 each true
 25, 27 and 28                  core_clk     top                    1,831 each inverted
 29                             hclk         top                    133        inverted
 ============================== ============ ====================== ========== ===============
 
 Each lane has three chains of its own, on its scan_in[2:0] and scan_out[2:0]
-pins (1,170, 1,958 and 1,958 flip-flops), which the block joins to its
+pins (1,170, 1,958 and 1,959 flip-flops on R14), which the block joins to its
 ports.
 
 Power
@@ -331,7 +360,9 @@ split as 1.0% in the lane and 2.0% in the top, because the drops of the two
 levels add and the top alone feeds the memories. At TT, 0.70 V, that is 7 mV
 in the lane and 14 mV in the top; run R11 reads 0.45% and 1.93%, and run R12
 (release 1.1) reads the same. Run R13 (release 1.2) reads 0.72% in the top,
-with the memories clocked only when they read or write. The 3% counts from
+with the memories clocked only when they read or write, and the present run
+R14 reads 0.44% in the lane and 0.72% in the top, with 134.5 mW in the
+workload run. The 3% counts from
 the block's supply pins, so the chip grid's own drop to those pins comes on
 top. For the drop analysis each macro, fakeregfile_64x64 and fakeram_256x64
 alike, is counted with 2 mW on top of its Liberty power.

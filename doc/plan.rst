@@ -634,6 +634,13 @@ Static IR drop      1.0% in the lane and 2.0% at the top, 3% in all. lane 0.45%,
 SLVT                At most 32% of cells.                            lane 8.1%, top 2.5% (Vt check)
 =================== ================================================ ==============================================
 
+On the present layout R14, whose lane is laid out anew, the reseed loop reads
++38.8 ps of slack at SS, from ``u_checker.g_unit[1].u_hypothesis.expected[52]``
+to ``expected[48]``, the receive capture hold 124.5 to 124.6 ps at FF (at
+rx_data[71]), the static drop 0.44% in the lane and 0.72% at the top, and
+SLVT 11.2% of the lane's cells and 6.1% of the top's (run record *Lane
+counting and lock rules*).
+
 The AHB-Lite and event-stream budgets count from the clock phase of the
 block's port registers, not from the clock pin (*Interface specification*,
 section Block ports). An output path measured from the pin would lose the
