@@ -134,4 +134,4 @@ own checks, each passing and rejecting its bad cases: the three releases equal t
 memory timing, floorplan, Vt, four-state reset, event latency, memory activity, GLOBAL_COMMAND, lane rules,
 mutant proofs, scan shift, skew, flat timing and equivalence. Its block GDS (sha256 78a67c40...) and lane GDS
 (6640f23a...) equal those of R14 in the working build folder. Commits after 450da58 change records, comments and
-the wording of the specification only.
+documents only.

@@ -24,10 +24,9 @@ its inputs. Both levels' whole sign-off passed on R14 at commit 5a82e0e with `--
 plain `make signoff` with exit 0 in 1 hour 8 minutes: SIGNOFF PASS ed_lane (28 passed) and SIGNOFF PASS girona_ed
 (31 passed, the lock, [frozen] against release 1.1's finished block, equivalence with the RTL, the power goal, both
 die-area goals and the record within 2% among them), then every one of the project's own checks, each rejecting its
-bad cases, with the same GDS of both levels as R14's. Commits after 450da58 change records, comments and the
-wording of the specification only. No script or patch of an ECO or a metal change became unneeded with R14: the
-routed ECO stage (5_3_eco) runs on both levels, and release 1.1's functional patch still builds release 1.1's
-block.
+bad cases, with the same GDS of both levels as R14's. Commits after 450da58 change records, comments and documents
+only. No script or patch of an ECO or a metal change became unneeded with R14: the routed ECO stage (5_3_eco) runs
+on both levels, and release 1.1's functional patch still builds release 1.1's block.
 
 **Release 1.2 is commit b9af714** ([runs/release-1.2.rst](runs/release-1.2.rst)): memory clock gating, block
 power 135.48 mW in the workload run, signed off on both levels, with release 1.0's lane. **Release 1.1 is commit
