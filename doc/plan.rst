@@ -843,16 +843,17 @@ Throughput figure
 -----------------
 
 The testbench's throughput run prints the figure ``lane_symbols_per_cycle``,
-which must be at least 48. Its forwarded clocks run at 985 ps, slightly
-faster than 64.8 GBd / 64 (987.65 ps), so that each lane's FIFO gains about
-0.0013 words per core cycle. The FIFO's running fill and its pointer
-synchronizers leave about 3.8 of its eight words free, so a lane drops its
-first word about 2,960 core cycles after its line starts (2,961 in each lane
-of three runs on the RTL, in the run record *Lane counting and lock rules*).
-Each lane's 2,000-cycle window opens
-about 600 core cycles after its line starts, once its FIFO holds a backlog,
-and closes about 2,600 cycles after it, before the first drop; the run stops
-each stream as its window closes. The figure is the number of symbols checked
-by the slowest lane over 2,000 consecutive core cycles in which its FIFO never
-runs empty, divided by 2,000. The workload run keeps every clock at its period, and its
-activity gives the power figure.
+which must be at least 48. Its forwarded clocks run at 985 ps, slightly faster
+than the 986.67 ps in which a lane checks one forwarded word at the
+testbench's core period of 740 ps (1.35 GHz rounded down to whole
+picoseconds), so that each lane's FIFO gains about 0.0013 words per core
+cycle. The FIFO's running fill and its pointer synchronizers leave about 3.8
+of its eight words free, so a lane drops its first word about 2,960 core
+cycles after its line starts (2,961 in each lane of three runs on the RTL, in
+the run record *Lane counting and lock rules*). Each lane's 2,000-cycle window
+opens about 600 core cycles after its line starts, once its FIFO holds a
+backlog, and closes about 2,600 cycles after it, before the first drop; the
+run stops each stream as its window closes. The figure is the number of
+symbols checked by the slowest lane over 2,000 consecutive core cycles in
+which its FIFO never runs empty, divided by 2,000. The workload run keeps
+every clock at its period, and its activity gives the power figure.

@@ -13,11 +13,16 @@ Figures of the specification measured on the RTL
 Both were measured on the RTL of commit 9807739 with a copy of the bench that was not committed, run in the
 project's simulator.
 
-- First dropped word at 985 ps. A test in the copy started all eight lanes at a forwarded period of 985 ps, as
-  the throughput run does, three core cycles apart, and printed the core cycle of each lane's first overflow
-  pulse (``u_fifo.overflow``) after its line started. Each lane dropped its first word 2,961 core cycles after
-  its start, in each of three runs (seeds 1, 2 and 3). The throughput run's window lies about 600 to 2,600 core
-  cycles after each lane's start, before that drop (*Design plan*, section Throughput figure).
+- First dropped word at 985 ps. A test in the copy started all eight lanes at a forwarded period of 985 ps, as the
+  throughput run does, three core cycles apart, with the bench's core clock of 740 ps, and printed the core cycle
+  of each lane's first overflow pulse (``u_fifo.overflow``) after its line started. Each lane dropped its first
+  word 2,961 core cycles after its start, in each of three runs (seeds 1, 2 and 3). The throughput run's window
+  lies about 600 to 2,600 core cycles after each lane's start, before that drop (*Design plan*, section Throughput
+  figure). The figure and the FIFO's gain of 0.0013 words a core cycle belong to that 740 ps period: the bench
+  rounds the half period of 370.37 ps down to whole picoseconds. The plan first set the 985 ps line against
+  64.8 GBd / 64 (987.65 ps), the word time of the rated core period of 740.74 ps, and now names the 740 ps period.
+  At 740.74 ps the FIFO gains 740.74 / 985 - 0.75 = 0.0020 words a core cycle, and the 3.8 free words would give
+  the first drop about 1,900 core cycles after the line starts, inside the window; that period was not run here.
 - Bin event latency. A test in the copy planted one symbol error in each of 40 check words of lane 0 at the line
   rate, seven words apart, and took the core cycle in which each bin event left the lane (``event_valid`` at
   the lane's port) against the bench's capture cycle of the last forwarded word of that check word: 8 events
